@@ -1,0 +1,13 @@
+# tools that run the flow's steps; see tools/README.rst
+
+THREADS := 4
+
+# synthesis: gatesyn, by its own Tcl script
+SYNTHESIS = gatesyn tools/synthesize.tcl
+SYNTHESIS_SCRIPTS = tools/synthesize.tcl
+
+# layout stages: laypnr, which runs OpenROAD's Tcl
+LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
+
+# pictures: OpenROAD from DEF, with no display
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
