@@ -1,0 +1,89 @@
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR THREADS
+
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+
+LEVELS := src_slice jujube_src
+STAGES := 1_floorplan 2_grid 3_scan 4_global_place 5_stitch 6_detail_place
+
+.PHONY: all synth synth-slice synth-top place place-slice place-top check-floorplan pictures clean FORCE
+all: place
+
+synth: synth-slice synth-top
+synth-slice: build/src_slice/synth.v
+synth-top: build/jujube_src/synth.v
+
+place: place-slice place-top
+place-slice: build/src_slice/6_detail_place.def build/src_slice/abstract/src_slice.lef
+place-top: build/jujube_src/6_detail_place.def
+
+# A stage reruns when the content of its inputs changes, not their dates: each .sum
+# lists the inputs' hashes and is rewritten only when one of them differs.
+define write_sum
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+sdc_files = constraints/$(1)_func.sdc constraints/$(1)_shift.sdc constraints/environment.sdc \
+	$(wildcard constraints/$(1)_budgets.sdc)
+macro_files = $(subst $$PLATFORM_DIR,$(PLATFORM_DIR),$(shell awk '$$1 == "$(1)" && $$3 ~ /$(2)/ {print $$4}' flow/macros.txt))
+leaf_libs = $(subst $$PLATFORM_DIR,$(PLATFORM_DIR),$(shell awk '$$1 == "$(1)" && $$3 == "lib_SS" && $$2 !~ /^($(subst $(eval) ,|,$(LEVELS)))$$/ {print $$4}' flow/macros.txt))
+flow_common = flow/common.tcl flow/platform.tcl flow/macro_views.tcl flow/macros.txt flow/$(1)/settings.tcl
+script_name = $(subst $(firstword $(subst _, ,$(1)))_,,$(1))
+stage_script = $(if $(wildcard flow/$(1)/$(call script_name,$(2)).tcl),flow/$(1)/$(call script_name,$(2)).tcl,flow/$(call script_name,$(2)).tcl)
+run_stage = cd . && LEVEL=$(1) SDC=constraints/$(1)_func.sdc $(LAYOUT) -log build/$(1)/$(2).log $(call stage_script,$(1),$(2))
+
+# synthesis
+define synthesis_rules
+build/$(1)/synth.sum: $(RTL_FILES) $(SYNTHESIS_SCRIPTS) flow/platform.tcl flow/macro_views.tcl flow/macros.txt \
+		$(call leaf_libs,$(1)) $(call sdc_files,$(1)) FORCE
+	$$(write_sum)
+
+build/$(1)/synth.v: build/$(1)/synth.sum
+	$(SYNTHESIS) $(1) constraints/$(1)_func.sdc $$@ $(RTL_FILES) > build/$(1)/synth.log 2>&1 \
+		|| { tail -20 build/$(1)/synth.log; exit 1; }
+	@grep -A3 'FLOW-040' build/$(1)/synth.log | head -3
+endef
+$(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
+
+# layout stages, each from the checkpoint before it
+define stage_rules
+build/$(1)/$(2).sum: $(3) $(call stage_script,$(1),$(2)) $(call flow_common,$(1)) \
+		$(call macro_files,$(1),lef|lib_SS) $(call sdc_files,$(1)) FORCE
+	$$(write_sum)
+
+build/$(1)/$(2).odb: build/$(1)/$(2).sum
+	$(call run_stage,$(1),$(2)) > /dev/null || { tail -20 build/$(1)/$(2).log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),1_floorplan,build/$(level)/synth.v)))
+STAGE_PAIRS := 1_floorplan:2_grid 2_grid:3_scan 3_scan:4_global_place 4_global_place:5_stitch 5_stitch:6_detail_place
+$(foreach level,$(LEVELS),$(foreach pair,$(STAGE_PAIRS),$(eval $(call stage_rules,$(level),$(word 2,$(subst :, ,$(pair))),build/$(level)/$(word 1,$(subst :, ,$(pair))).odb))))
+
+build/%/6_detail_place.def: build/%/6_detail_place.odb
+	@test -f $@
+
+# slice views for the top, from the placed slice
+build/src_slice/abstract.sum: build/src_slice/6_detail_place.odb flow/abstract.tcl $(call flow_common,src_slice) \
+		$(call macro_files,src_slice,lef|lib) $(call sdc_files,src_slice) FORCE
+	$(write_sum)
+
+build/src_slice/abstract/src_slice.lef build/src_slice/abstract/src_slice_SS.lib build/src_slice/abstract/src_slice_FF.lib &: build/src_slice/abstract.sum
+	$(call run_stage,src_slice,abstract) > /dev/null || { tail -20 build/src_slice/abstract.log; exit 1; }
+
+# pictures of the placed levels
+pictures: build/src_slice/src_slice_placed.png build/jujube_src/jujube_src_placed.png
+build/%_placed.png: build/%/6_detail_place.def scripts/picture.tcl
+	LEVEL=$* $(PICTURE) scripts/picture.tcl > build/$*/picture.log 2>&1 || { tail build/$*/picture.log; exit 1; }
+
+check-floorplan: build/src_slice/6_detail_place.odb build/jujube_src/6_detail_place.odb
+	LEVEL=src_slice $(LAYOUT) scripts/check_floorplan.tcl
+	LEVEL=jujube_src $(LAYOUT) scripts/check_floorplan.tcl
+
+clean:
+	rm -rf build/src_slice build/jujube_src
+
+FORCE:
