@@ -1,0 +1,137 @@
+// Return crossbar between the four scheduler channels and the four slices.
+// Each channel's return is registered at the notch, switched to the slice that
+// its tag's top two bits name, and registered once more for that slice. The
+// scheduler never sends two returns for one slice in a cycle; if it does, the
+// lower channel wins and the others are dropped and counted for the head.
+module ret_xbar (
+  input  wire          clk,
+  input  wire          rst,
+  input  wire          scan_en,
+
+  // channel returns from the pins
+  input  wire [3:0]    ret_valid,
+  input  wire [63:0]   ret_tag,
+  input  wire [3:0]    ret_poison,
+  input  wire [2047:0] ret_data,
+
+  // one return per slice
+  output wire [3:0]    slice_valid,
+  output wire [55:0]   slice_tag,
+  output wire [3:0]    slice_poison,
+  output wire [2047:0] slice_data,
+
+  // returns dropped in a collision
+  output wire [1:0]    dropped
+);
+
+  // port registers
+  reg [3:0]    channel_valid;
+  reg [63:0]   channel_tag;
+  reg [3:0]    channel_poison;
+  reg [2047:0] channel_data;
+  reg          running;
+
+  always @(posedge clk) begin
+    channel_valid <= ret_valid;
+    channel_tag <= ret_tag;
+    channel_poison <= ret_poison;
+    channel_data <= ret_data;
+  end
+
+  // returns captured in a reset cycle are ignored
+  always @(posedge clk) begin
+    if (rst)
+      running <= 1'b0;
+    else
+      running <= 1'b1;
+  end
+
+  wire [3:0] channel_live = channel_valid & {4{running}};
+
+  // requests by slice and channel
+  reg [3:0] request [0:3];
+  reg [3:0] grant [0:3];
+  integer   slice_index;
+  integer   channel_index;
+
+  always @(*) begin
+    for (slice_index = 0; slice_index < 4; slice_index = slice_index + 1) begin
+      for (channel_index = 0; channel_index < 4; channel_index = channel_index + 1)
+        request[slice_index][channel_index] = channel_live[channel_index] & (channel_tag[16*channel_index+14 +: 2] == slice_index[1:0]);
+      grant[slice_index][0] = request[slice_index][0];
+      grant[slice_index][1] = request[slice_index][1] & ~request[slice_index][0];
+      grant[slice_index][2] = request[slice_index][2] & ~|request[slice_index][1:0];
+      grant[slice_index][3] = request[slice_index][3] & ~|request[slice_index][2:0];
+    end
+  end
+
+  // collision count
+  // Channel 0 always wins, so at most three returns are lost in a cycle.
+  wire [3:0] channel_granted = grant[0] | grant[1] | grant[2] | grant[3];
+  wire [3:0] channel_lost = channel_live & ~channel_granted;
+  wire [1:0] drop_count = {1'b0, channel_lost[0] | channel_lost[1]} + {1'b0, channel_lost[2]} + {1'b0, channel_lost[3]};
+  wire [3:0] slice_served = {|request[3], |request[2], |request[1], |request[0]};
+  reg  [1:0] dropped_reg;
+
+  always @(posedge clk) begin
+    if (rst)
+      dropped_reg <= 2'd0;
+    else
+      dropped_reg <= drop_count;
+  end
+
+  assign dropped = dropped_reg;
+
+  // switch and slice registers
+  genvar slice;
+  generate
+    for (slice = 0; slice < 4; slice = slice + 1) begin : g_slice
+      reg  [511:0] data_next;
+      reg  [13:0]  tag_next;
+      reg          poison_next;
+      reg          valid_reg;
+      reg  [511:0] data_reg;
+      reg  [13:0]  tag_reg;
+      reg          poison_reg;
+      wire         slice_clk;
+      integer      source;
+
+      always @(*) begin
+        data_next = 512'd0;
+        tag_next = 14'd0;
+        poison_next = 1'b0;
+        for (source = 0; source < 4; source = source + 1) begin
+          data_next = data_next | ({512{grant[slice][source]}} & channel_data[512*source +: 512]);
+          tag_next = tag_next | ({14{grant[slice][source]}} & channel_tag[16*source +: 14]);
+          poison_next = poison_next | (grant[slice][source] & channel_poison[source]);
+        end
+      end
+
+      always @(posedge clk) begin
+        if (rst)
+          valid_reg <= 1'b0;
+        else
+          valid_reg <= slice_served[slice];
+      end
+
+      cell_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (slice_served[slice]),
+        .test_enable (scan_en),
+        .gclk        (slice_clk)
+      );
+
+      always @(posedge slice_clk) begin
+        data_reg <= data_next;
+        tag_reg <= tag_next;
+        poison_reg <= poison_next;
+      end
+
+      assign slice_valid[slice] = valid_reg;
+      assign slice_tag[14*slice +: 14] = tag_reg;
+      assign slice_poison[slice] = poison_reg;
+      assign slice_data[512*slice +: 512] = data_reg;
+    end
+  endgenerate
+
+endmodule
