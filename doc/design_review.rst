@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reading, before any design
+work, and a second time later by another reader. Each row gives the failing
+case, its severity, the fix (or the reason for none) and the test or run that
+covers it. Tests are named by the bench's ``+test=`` run.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - With a registered ready on the request port the spine learns of an
+       accepted request a cycle late, so it repeats, waits or loses requests.
+     - high
+     - Request ports use credits (8 per channel from the scheduler); ready
+       outputs are computed a cycle ahead.
+     - ``workload`` (``returns_per_cycle`` 4.0); ``credits`` (scheduler
+       credits returned at random, every tag seen exactly once)
+   * - DR-2
+     - A lookup meets its line's return or in-order release in one cycle, and
+       both read the old state: the line is lost or sent twice.
+     - high
+     - One read-modify-write stage for line state, ordered fill, release,
+       lookup, with forwarding; a queued early line is checked again before
+       its read.
+     - Pipeline model (:doc:`models`); ``lookups`` sweeps a lookup from -4 to
+       +4 cycles around its line's return and its in-order release
+   * - DR-3
+     - A line released early has no state of its own, so its pool line is
+       freed twice, sent twice, or reused under the old stream's address.
+     - high
+     - A fifth state, sent. A pool line is freed only when its stream's
+       release pointer passes it.
+     - Pipeline model; ``lookups`` (head pending, next line filled and hit,
+       the one after promoted, then new allocations before the head returns)
+   * - DR-4
+     - The head moves between the two match stages, and stage 2 selects the
+       wrong line.
+     - high
+     - The window is indexed by absolute sequence number; stage 2 compares
+       against the window and install generation of its own cycle.
+     - ``lookups`` (head plus 3 strides, timed against the head's release for
+       both stride signs, and against a reinstall)
+   * - DR-5
+     - A promoted return finds no credit and the bypass has no storage, so a
+       second promoted return overwrites it.
+     - high
+     - Every accepted return is written to its bank; the bypass sends a copy
+       when a credit is free; the last credit is kept for early lines; a
+       promoted line that misses its bypass cycle leaves from the buffer.
+     - ``credits`` (mesh credits withheld 30 cycles while two promoted returns
+       arrive back to back); ``workload`` (``promote_latency_cycles``)
+   * - DR-6
+     - The pool keeps no poison bit, so a poisoned return that is not
+       bypassed leaves unpoisoned.
+     - high
+     - One poison bit per pool line, written with the return, read with the
+       release, cleared on allocation.
+     - ``poison`` (in-order line, filled line hit by a lookup, promoted line)
+   * - DR-7
+     - A clk reset in mid-traffic leaves the neighbours holding returns,
+       credits and answers from before it.
+     - high
+     - The interface states that ``rst_n`` is shared with the scheduler, mesh
+       stop and home agent and clears their state; credit counts restart.
+     - ``reset_clk`` (mid-traffic, neighbour models reset too, an access in
+       the first cycle after)
+   * - DR-8
+     - An unsplit 8-entry request queue overflows when a channel stalls, or
+       limits a channel to 0.75 requests per cycle.
+     - medium
+     - 16 entries per channel, four writes a cycle, 4 credits per slice per
+       channel.
+     - ``credits`` (a channel's credits held while all slices load it);
+       ``workload``
+   * - DR-9
+     - No clock arrival was budgeted at the slice clk pin, so spine-to-slice
+       paths miss hold at FF and slice-to-spine paths lose the insertion
+       delay.
+     - medium
+     - A target arrival per corner at each slice clk pin, with the slice pins
+       on the register tree; slice budgets count from it.
+     - Flat timing at SS and FF (clock arrival at the slices' port registers
+       against the spine's)
+   * - DR-10
+     - Only M6 can carry the buses across the inner SRAM column.
+     - low
+     - M6 is the crossing layer; the slice's M6 straps leave it room.
+     - Slice global route, M6 overflow over the inner column
+   * - DR-11
+     - The notch is a little deeper than a quarter of the slice, so the
+       bottom of the pin band faces the scheduler.
+     - low
+     - The slice pin band starts at least 4 um above the notch's depth.
+     - Floorplan check in CI (south slices' pins against the notch)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - SR-1
+     - A second lookup for a line that already left early had no defined
+       outcome. Answered hit, no line follows and the core waits forever.
+     - high
+     - A lookup that finds its line sent answers miss, so the DRAM read goes
+       ahead.
+     - ``lookups`` (two lookups for one line, before and after it leaves)
+   * - SR-2
+     - Two returns for one slice in one cycle lose a line and stop its stream
+       until reset. Only the contract with the scheduler forbids it.
+     - high
+     - None yet. The contract stands in :doc:`interface` with its outcome
+       (lower channel wins, sticky error and count). Recovery would need the
+       dropped tag requested again, which needs the line's address per pool
+       line; this is listed as open.
+     - ``violation`` (the stated outcome)
+   * - SR-3
+     - A reset of one clock domain alone leaves the two sides of a ring
+       crossing in disagreement, and a toggle handshake can hang.
+     - high
+     - Four-phase handshakes that raise the request only while the
+       acknowledge is low, repeated without end, so either side's reset
+       restarts them and the control copy is resent after a clk reset. A ring
+       reset returns the control registers to their reset values, and the
+       streams go on.
+     - ``reset_clk`` and ``reset_ring`` (odd and even numbers of transfers
+       before the reset)
+   * - SR-4
+     - A rejected return still overwrote the line's data in the SRAM.
+     - high
+     - The SRAM write is enabled only when the return names a pending or
+       promoted line of its generation.
+     - ``poison`` (stray return to a filled line, data released afterwards)

@@ -1,0 +1,313 @@
+Jujube-SRC interface
+====================
+
+Jujube-SRC takes stride streams from the prefetch trainer, requests each
+stream's lines from the channel scheduler, collects the returns in any order
+and releases every stream's lines to the mesh stop in stream order. A demand
+lookup from the home agent can pull a line out of order. This page states what
+is seen at the ports and in the registers. It is written so that a testbench
+can be built from it alone.
+
+All ports of ``jujube_src`` are synchronous to ``clk`` except the ring
+(``ring_clk``) and the scan pins. Every top port is registered in the spine
+with no logic between the pin and the flop. A transfer on a valid/ready port
+happens in a cycle in which valid and ready are both high at the rising edge.
+
+Lines and streams
+-----------------
+
+A line address is a 46-bit line number (byte address bits 51:6). A stream is
+installed as ``(base, stride, length)``. Its line ``n`` (0 <= n < length) has the
+address ``base + n * stride`` modulo 2^46. The stride is a signed 8-bit value
+whose legal range is -64 to -1 and 1 to 64. The length is at least 1.
+
+Each install is given to one of the four slices, and that slice's lines leave
+on the mesh port with the slice's number (slice ``s`` owns ``meshs_*``). Lines
+of one stream leave in stream order, except lines that leave early for a
+demand lookup (``meshP_dmd`` = 1). Lines of different streams interleave
+freely. A stream ends when its last line has left, and its slot is then free
+for a new install.
+
+Every line that leaves carries the data and poison bit of its own return.
+
+Ports
+-----
+
+Install
+~~~~~~~
+
+=================  ====  ======  ===================================================
+Port               Dir   Width   Meaning
+=================  ====  ======  ===================================================
+``ins_valid``      in    1       an install is offered
+``ins_ready``      out   1       the block takes an install in this cycle
+``ins_base``       in    46      line address of line 0
+``ins_stride``     in    8       signed stride in lines
+``ins_length``     in    16      number of lines
+=================  ====  ======  ===================================================
+
+``ins_ready`` is registered. It is high only when some slice has a free slot
+that no earlier install has claimed, when ``CONTROL.INS_ENABLE`` in the head
+is set, and when every slice is out of reset. The spine gives an install to the
+next slice, in rotation after the slice that took the previous one, that has a
+free slot.
+
+An install with a stride of 0 or outside -64 to 64, or with a length of 0, is
+taken and then dropped. It sets the sticky bit ``STATUS.INS_REJECT`` in the head
+and increments ``INS_REJECTS``. It uses no slot.
+
+Demand lookup
+~~~~~~~~~~~~~
+
+=================  ====  ======  ===================================================
+Port               Dir   Width   Meaning
+=================  ====  ======  ===================================================
+``dmd_valid``      in    1       a lookup is offered
+``dmd_ready``      out   1       the block takes a lookup in this cycle
+``dmd_addr``       in    46      line address
+``dmd_id``         in    12      identifier, returned with the answer
+``dmd_rsp_valid``  out   1       an answer
+``dmd_rsp_id``     out   12      the lookup's identifier
+``dmd_rsp_hit``    out   1       1 when the line will be delivered to the mesh
+=================  ====  ======  ===================================================
+
+``dmd_ready`` is high whenever every slice is out of reset, so the block takes
+a lookup every cycle. Each lookup gets exactly one answer, a fixed number of
+cycles after its transfer (``DMD_LATENCY``, at most 9), in the order of the
+lookups. There is no ready on the answer.
+
+A lookup is compared with every line that a live stream holds. A stream holds
+its lines from the cycle in which it requests them until its release pointer
+passes them. The outcome depends on the state of the matching line when the
+lookup reaches the slice's line-state stage:
+
+=======================  ========  ==============================================
+Line state               Answer    What happens
+=======================  ========  ==============================================
+no live stream holds it  miss      nothing
+pending                  hit       the line is promoted; its return is sent
+                                   straight to the mesh port (``meshP_dmd`` = 1)
+promoted                 hit       nothing more (an earlier lookup promoted it)
+filled                   hit       the line leaves early (``meshP_dmd`` = 1)
+queued for early release hit       nothing more
+sent                     miss      nothing (the line has already left)
+=======================  ========  ==============================================
+
+A hit means that the line reaches this block's mesh port at or after the
+cycle of the lookup, so the home agent can drop its DRAM read. A miss promises
+nothing, and the home agent reads DRAM. A missed line can still leave later in
+stream order with ``meshP_dmd`` = 0.
+
+Each slice keeps at most 8 lines queued for early release and at most 8
+promoted lines. A lookup that would need a ninth answers miss and changes
+nothing.
+
+Requests
+~~~~~~~~
+
+==================  ====  ======  ==================================================
+Port                Dir   Width   Meaning
+==================  ====  ======  ==================================================
+``reqC_valid``      out   1       a line request on channel C (0 to 3)
+``reqC_addr``       out   46      line address
+``reqC_tag``        out   16      ``{slice[1:0], line[7:0], generation[5:0]}``
+``reqC_credit``     in    1       the scheduler has taken one request
+==================  ====  ======  ==================================================
+
+The scheduler grants 8 credits per channel at reset and returns one, by a
+one-cycle pulse on ``reqC_credit``, for each request that it takes. The block
+sends on a channel only while it holds a credit for it. A line's channel is a
+fixed hash of its address:
+``chan = addr[1:0] ^ addr[3:2] ^ addr[5:4] ^ addr[7:6]``.
+
+The tag names the slice, the pool line and the line's generation, which counts
+the reallocations of that pool line modulo 64. At most one request with a
+given tag is outstanding.
+
+Returns
+~~~~~~~
+
+==================  ====  ======  ==================================================
+Port                Dir   Width   Meaning
+==================  ====  ======  ==================================================
+``retC_valid``      in    1       a returned line on channel C
+``retC_tag``        in    16      the request's tag
+``retC_poison``     in    1       the data is poisoned
+``retC_data``       in    512     the line
+==================  ====  ======  ==================================================
+
+Returns are never stalled and come back in any order. The scheduler returns
+at most one line per channel per cycle and never two lines for the same slice
+in one cycle. A return whose tag does not name a pending or promoted line
+(wrong generation, a line already filled, or a free line) is dropped,
+increments the slice's ``STRAY_RETURNS`` and sets its ``STATUS.STRAY``. It
+writes nothing, so the line's stored data and poison are unchanged.
+
+If two channels return lines for the same slice in one cycle, the lower
+channel's return is taken and the other is dropped. The head's sticky
+``STATUS.RET_COLLISION`` is set and ``RET_COLLISIONS`` is incremented. The
+dropped line stays pending until the next ``clk`` reset, so its stream stops
+at that line. This breaks the contract with the scheduler, and the block does
+not recover from it.
+
+Mesh ports
+~~~~~~~~~~
+
+==================  ====  ======  ==================================================
+Port                Dir   Width   Meaning
+==================  ====  ======  ==================================================
+``meshP_valid``     out   1       a line on mesh port P (0 to 3)
+``meshP_addr``      out   46      line address
+``meshP_data``      out   512     the line
+``meshP_poison``    out   1       the return's poison bit
+``meshP_dmd``       out   1       the line left ahead of stream order for a lookup
+``meshP_credit``    in    1       the mesh stop has drained one line
+==================  ====  ======  ==================================================
+
+The mesh stop grants 16 credits per port at reset and returns one by a pulse on
+``meshP_credit`` for each line it drains. A port sends only while it holds a
+credit. The last credit of each port is kept for early lines, so an in-order
+line leaves only while the slice holds at least two credits.
+
+A promoted line reaches its mesh port within 11 cycles of its return at the
+``retC`` pins, provided that the slice holds a credit when the return arrives.
+A promoted line that finds no credit leaves from the stream buffer as soon as
+a credit comes back, ahead of in-order lines.
+
+Register ring
+~~~~~~~~~~~~~
+
+``ring_in`` and ``ring_out`` are 16-bit words on ``ring_clk``. The ring passes
+the head station in the spine, then slices 0, 2, 3 and 1, and comes back
+through the head to ``ring_out``. Each station adds one ``ring_clk`` cycle.
+
+An access is two consecutive words, a command word followed by a data word.
+Any other word is idle, and an all-zero word is the usual idle word.
+
+==========  =====================================================================
+Bits        Command word
+==========  =====================================================================
+15          1: command
+14          1: write, 0: read
+13          done, set by the station that served the access
+12:10       hop count: 0 is the head, 1 slice 0, 2 slice 2, 3 slice 3, 4 slice 1
+9:3         zero
+2:0         register index
+==========  =====================================================================
+
+A station serves a command whose done bit is 0 and whose hop count is 0. It
+sets done, and then for a read replaces the data word with the register's
+value, and for a write stores the data word and passes it on. A station
+decrements the hop count of any command that it does not serve and whose
+done bit is 0. A command that comes back with done 0 named no station.
+
+Registers that count or report ``clk`` events are copied to the ring domain
+continuously, so a read returns a value at most about 10 ``ring_clk`` cycles
+old. Counters are 16 bits and wrap. Sticky bits clear only at a ``clk`` reset.
+
+Head registers (hop 0):
+
+=====  =================  ====  =========  ==========================================
+Index  Name               Type  Reset      Meaning
+=====  =================  ====  =========  ==========================================
+0      ``CONTROL``        RW    0x0001     bit 0 ``INS_ENABLE``
+1      ``SCRATCH``        RW    0x0000     no function
+2      ``STATUS``         RO    0x0000     bit 0 ``RET_COLLISION``, bit 1
+                                           ``INS_REJECT``, bit 2 ``ALL_READY``
+3      ``RET_COLLISIONS`` RO    0          dropped returns from collisions
+4      ``INSTALLS``       RO    0          installs taken and given to a slice
+5      ``INS_REJECTS``    RO    0          installs dropped as illegal
+6, 7   none               RO    0          read as 0
+=====  =================  ====  =========  ==========================================
+
+Slice registers (hop 1 to 4):
+
+=====  =================  ====  =========  ==========================================
+Index  Name               Type  Reset      Meaning
+=====  =================  ====  =========  ==========================================
+0      ``CONTROL``        RW    0x0001     bit 0 ``REQ_ENABLE``: 0 stops new requests
+1      ``SCRATCH``        RW    0x0000     no function
+2      ``STATUS``         RO    0x0000     bit 0 ``STRAY``
+3      ``RETURNS``        RO    0          returns accepted
+4      ``RELEASES``       RO    0          lines sent to the mesh port
+5      ``DMD_HITS``       RO    0          lookups answered hit by this slice
+6      ``STRAY_RETURNS``  RO    0          returns dropped as stray
+7      ``LIVE_STREAMS``   RO    0          slots holding a live stream
+=====  =================  ====  =========  ==========================================
+
+Writes to read-only registers are ignored and still set done.
+
+Where requests meet
+-------------------
+
+Line state in a slice is read and written in one stage, in a fixed order per
+cycle: the return's fill first, then the release, then the lookup. Each sees
+the result of the ones before it.
+
+=============================================  ===============================================
+Case                                           Outcome
+=============================================  ===============================================
+lookup and its line's return, same cycle       filled hit: the line leaves early from the
+                                               stream buffer
+lookup and its line's in-order release,        hit, and nothing more is sent: the in-order
+same cycle                                     copy (``meshP_dmd`` = 0) is the delivery
+lookup after its line left early or in order   miss
+lookup and a promotion by an earlier lookup    hit, nothing more
+two lookups for one line, any spacing          each is answered by the table above, in order;
+                                               the line leaves once per holding stream
+lookup and a slot being reinstalled            the lookup is compared with the stream that
+                                               holds the slot when it reaches the line-state
+                                               stage; a line of the old stream misses
+line held by two streams                       one answer; in each slice the lowest-numbered
+                                               matching slot acts, other holders release the
+                                               line in their own stream order
+return and release in one bank, same cycle     the release never reads the bank being written
+                                               in that cycle; it takes a line from another
+                                               bank or waits
+stray or duplicate return                      dropped and counted; stored data unchanged
+two returns for one slice, same cycle          lower channel wins; see Returns
+request credits at zero                        no request on that channel; other channels go on
+mesh credits at zero                           the port sends nothing; early lines wait for the
+                                               first credit back
+one mesh credit left                           only early lines may use it
+=============================================  ===============================================
+
+Contracts with the neighbours
+-----------------------------
+
+``rst_n`` is shared with the channel scheduler, the mesh stop and the home
+agent. It clears their state toward this block. After a ``clk`` reset no
+return, credit or answer from before the reset is delivered, and every credit
+count restarts at its reset value (8 per request channel, 16 per mesh port).
+
+Resets
+------
+
+``rst_n`` (``clk`` domain) and ``ring_rst_n`` (ring domain) are asynchronous
+inputs. Each level releases them through its own reset synchronizer.
+
+A ``clk`` reset alone ends every stream, frees every pool line, clears the
+counters and sticky bits and restarts the credit counts. While it lasts and
+until every slice is ready, ``ins_ready`` and ``dmd_ready`` are low and no
+transfer is taken on install, lookup, return or credit inputs. The ring keeps
+running, and the ring registers keep their values. The ``clk`` copy of each
+``CONTROL`` register returns to its reset value and takes the ring's value
+again within about 10 ``ring_clk`` cycles.
+
+A ring reset alone returns the ring registers to their reset values and loses
+the accesses on the ring. ``ring_out`` carries idle words while it lasts.
+Streams, lookups, returns and releases go on. The ``clk`` copies of the
+``CONTROL`` registers follow the reset values within about 10 ``ring_clk``
+cycles, so a slice whose ``REQ_ENABLE`` was cleared starts requesting again.
+
+The first cycle in which ``ins_ready`` or ``dmd_ready`` is high after a
+``clk`` reset may carry an install or a lookup. The first ``ring_clk`` cycle
+after a ring reset may carry a command word.
+
+Test
+----
+
+In scan shift (``scan_mode`` = 1, ``scan_en`` = 1) every flop is on one of eight
+chains from ``scan_in[i]`` to ``scan_out[i]``, clocked by ``scan_clk``. The
+chains invert. In functional mode ``scan_mode`` and ``scan_en`` are 0 and
+``scan_clk`` may stop.

@@ -1,0 +1,196 @@
+Jujube-SRC plan
+===============
+
+Jujube-SRC sits beside one memory controller of the server processor. The
+prefetch trainer installs stride streams. The block requests each stream's
+lines from the channel scheduler, collects the returns in any order, and
+hands every stream's lines to the mesh stop in stream order. A demand lookup
+from the home agent can pull a line out ahead of its turn. The block is built
+in ASAP7 at 1.05 GHz (952 ps) as two levels: one hardened slice,
+``src_slice``, placed four times, and the top level, ``jujube_src``, whose own
+logic is the spine. The ports and the behaviour seen at them are in
+:doc:`interface`.
+
+Levels and sizes
+----------------
+
+=========  ==============  ===================================================  =====================
+Level      Module          Contents                                             Cells (planned)
+=========  ==============  ===================================================  =====================
+slice      ``src_slice``   descriptor table, line pool, stream buffer           67,000 at 28 streams
+                           (8 SRAMs), release arbiter, critical-word bypass,
+                           ring station
+top        ``jujube_src``  spine: return crossbar, request arbiter, four mesh   34,000
+                           ports, install and demand distribution, ring head,
+                           clock muxes
+=========  ==============  ===================================================  =====================
+
+The sizing parameter is ``STREAMS``, the number of stream slots per slice. It
+is a module default, because a hardened block is instantiated with no
+parameter override. The specification plans 28 and accepts 12 to 32. Fewer
+streams cost prefetch coverage, not throughput.
+
+Slice instances are ``u_slice0`` (north-west, R0), ``u_slice1`` (north-east,
+MY), ``u_slice2`` (south-west, R0) and ``u_slice3`` (south-east, MY). Slice
+``s`` owns mesh port ``s``.
+
+Slice
+-----
+
+A slice owns a share of the streams. Its units are:
+
+================  ==========================================================================
+Unit              Function
+================  ==========================================================================
+``desc_table``    ``STREAMS`` slots in flops. Each slot holds its install generation, next
+                  request address and sequence number, next release address and sequence
+                  number, stride, lines left, and a window of up to 16 held lines indexed
+                  by their absolute sequence number, each with its pool line.
+``dmd_match``     Every lookup against every live slot, in two stages. Stage 1 takes the
+                  46-bit difference from the slot's release head and its range, and gives
+                  the line's absolute sequence number. Stage 2 compares that number with
+                  the window and install generation as they stand in its own cycle, and
+                  selects the lowest matching slot.
+``req_gen``       Picks a slot with lines left and window room, for a channel that holds a
+                  credit, and allocates a pool line. One request per cycle.
+``line_pool``     256 lines in four banks of 64, with free lists per bank and, per line,
+                  its state (free, pending, promoted, filled, sent), generation and poison.
+``stream_buf``    Four banks, each of two 64x256 single-port SRAMs (low and high halves of
+                  the line). One return write and one release read per cycle, never in the
+                  same bank.
+``release_arb``   One line per cycle: a promoted return first, then an early line for a
+                  lookup, then the oldest filled head line of any stream, avoiding the
+                  bank written in that cycle. Holds the mesh credits.
+``cw_bypass``     Sends a copy of a promoted return from the return input straight to the
+                  release output when a credit is free.
+``ring_station``  Control and status registers on ``ring_clk``, with handshake crossings to
+                  ``clk``.
+================  ==========================================================================
+
+Line state has one read-modify-write stage per slice, in a fixed order: the
+return's fill, then the in-order release, then the lookup. Its writes are
+forwarded to the match and the arbiter in the same cycle. We chose this order
+because each of the three can then be told the outcome of the others without
+a second pass: a lookup that meets its line's return sees the line filled,
+and a lookup that meets its in-order release sees the line leaving and does
+nothing more.
+
+A pool line is freed only when its stream's release pointer passes it, so it
+is freed exactly once. A line that leaves early is marked sent and is skipped
+by its stream. A return that does not name a pending or promoted line writes
+nothing, so a stray or duplicate return cannot replace a filled line's data.
+
+Spine
+-----
+
+================  ==========================================================================
+Unit              Function
+================  ==========================================================================
+``ret_xbar``      Four return input registers at the notch, a 4x4 switch on the tag's
+                  slice field, and one output register per slice.
+``req_arb``       One queue of 16 per channel, written by up to four slices a cycle. Each
+                  slice holds 4 credits per channel and gets one back when its entry
+                  leaves. A queue sends while the scheduler's credits last.
+``mesh_port``     Release pipeline from slice ``p`` to the north edge, and the credit
+                  pipeline back (four copies).
+``dmd_spine``     Broadcast of each lookup to all four slices, and the merge of the answers.
+``ins_spine``     Gives each install to the next slice in rotation that has a free slot.
+``ring_head``     The ring's head station and the spine's own registers.
+================  ==========================================================================
+
+Latency
+-------
+
+================================  =======  ==================================================
+Path                              Limit    Stages
+================================  =======  ==================================================
+demand lookup to answer           9        port register, slice input, match 1, match 2,
+                                           line state, slice answer, merge and port: 7
+promoted return to mesh port      11       port register, crossbar, slice input, line state,
+                                           slice release output, mid-spine register, mesh
+                                           port: 7
+================================  =======  ==================================================
+
+The two spare cycles on the lookup and four on the bypass are kept for spine
+stages that placement may ask for.
+
+Throughput
+----------
+
+Each slice takes one return and releases one line every cycle. A release loses
+a cycle only when every eligible line sits in the bank being written, or when
+the port lacks a credit. Each slice also issues exactly one request per cycle,
+the same as its return rate, so a cycle in which ``req_gen`` finds no line for
+a channel with a credit is lost for good. ``req_gen`` therefore looks at every
+slot's next line each cycle and prefers the channel with the most credits.
+
+The request credit loop sets the queue sizes. A slice's request reaches the
+channel queue 2 cycles after it is made, leaves after at least one more, and
+its credit takes 2 cycles back, so 4 credits per slice per channel cover the
+loop at one request per cycle. The 16-entry queue holds the four slices' 4
+credits each, so a stalled channel can never overflow it.
+
+Clocks, modes and resets
+------------------------
+
+==============  ========  ============================  ==============================
+Clock           Period    Source                        Use
+==============  ========  ============================  ==============================
+``clk``         952 ps    port                          everything but the ring
+``ring_clk``    5 ns      port, asynchronous to clk     ring stations
+``scan_clk``    10 ns     port, asynchronous to clk     scan shift, through the muxes
+==============  ========  ============================  ==============================
+
+There are two modes, functional (``func``: ``scan_mode`` 0, ``scan_en`` 0) and
+scan shift (``shift``: ``scan_mode`` 1, ``scan_en`` 1). One clock mux per
+domain sits at the top's clock entry, so in shift mode the slices' ``clk`` and
+``ring_clk`` pins carry ``scan_clk``. Setup is signed off at SS 0.63 V 100 C
+and hold at SS and FF, with 5% on-chip variation, 30 ps of setup and 8 ps of
+hold uncertainty, and a further 10% derate on the SRAMs, whose Liberty is a
+typical view only.
+
+``rst_n`` and ``ring_rst_n`` assert asynchronously and are released through a
+reset synchronizer in each level. The slices take the spine's synchronized
+reset, so a slice always leaves reset after the spine. Flops use the
+synchronized reset synchronously, because ASAP7 has no scan flop with an
+asynchronous reset.
+
+The scan is full scan with 8 chains in each slice and 8 in the spine, joined
+at the top into 8 chains. Scan flops are SDFHx1, whose chains invert. Clock
+gates are ICGx1 with the test enable on ``scan_en``.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+               north edge: mesh, install, demand, ring, clock and test pins
+      +------------------+------------+------------------+
+      | u_slice0   (R0)  |            |  u_slice1  (MY)  |
+      | SRAM cols | logic|   spine    |logic | SRAM cols |
+      +------------------+            +------------------+   <- channel
+      | u_slice2   (R0)  |            |  u_slice3  (MY)  |
+      | SRAM cols | logic+------------+logic | SRAM cols |
+      |                  |   notch    |                  |
+      +------------------+------------+------------------+
+                     return and request pins on the notch's north edge
+
+Each slice holds its eight SRAMs in two columns of four at its outer edge,
+with their pins facing the spine. Row ``b`` is bank ``b``, with the low half in
+the outer column and the high half in the inner one. The outer column's
+bank mux sits in the gap between the columns, so only one 256-bit write bus
+and one 256-bit read bus cross the inner column. The SRAMs block M1 to M4 and
+M5 runs north-south, so these buses cross on M6, and the slice's M6 straps
+leave them room.
+
+All slice pins are on the spine-facing edge. In the south row the notch takes
+the lowest eighth of the die's height, which is a little more than a quarter
+of a slice, so the pin band starts at least 4 um above that depth.
+
+The top's wires can cross a slice only north-south on M7, so all wiring
+between the levels runs in the spine. The slices use M1 to M6 with their
+power pins on M6, the top routes signals up to M7, and M8 and M9 carry the
+power mesh.
+
+The static drop limit of 3% per rail is shared out as 1.0% in the slice and
+2.0% at the top, because the drops of the two levels add.
