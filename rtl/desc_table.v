@@ -1,0 +1,365 @@
+// Stream descriptor table. Each slot holds one stream: the address and
+// sequence number of its next line to request, the sequence number of its head
+// (next line to release), the stride and the lines still to request. Each slot
+// also holds a window of 16 entries indexed by the low four bits of a line's
+// sequence number, with the line's pool index, its state and bit 4 of its
+// sequence number, so a lookup can tell line n from line n + 16. All
+// line-state writes of a cycle land here in one stage: request, pass, early
+// release, lookup action and return fill, in that priority per entry.
+module desc_table #(
+  parameter STREAMS = 28
+) (
+  input  wire                    clk,
+  input  wire                    rst,
+
+  // install
+  input  wire                    install_valid,
+  input  wire [45:0]             install_base,
+  input  wire [7:0]              install_stride,
+  input  wire [15:0]             install_length,
+  output wire [STREAMS-1:0]      install_slot,
+  output reg                     slot_credit,
+
+  // request choice and address commit
+  input  wire                    choose_take,
+  input  wire [STREAMS-1:0]      choose_slot,
+  input  wire [7:0]              choose_line,
+  input  wire                    commit_take,
+  input  wire [STREAMS-1:0]      commit_slot,
+  input  wire [45:0]             commit_addr,
+
+  // return fill
+  input  wire                    fill_valid,
+  input  wire [7:0]              fill_line,
+  input  wire                    fill_generation_ok,
+  input  wire                    fill_bypass,
+  output wire                    fill_accept,
+  output wire                    fill_promoted,
+  output reg  [4:0]              fill_slot,
+  output reg  [4:0]              fill_sequence,
+  output wire [STREAMS*16-1:0]   entry_fill,
+
+  // releases
+  input  wire                    early_take,
+  input  wire [STREAMS-1:0]      early_slot,
+  input  wire [3:0]              early_position,
+  input  wire [STREAMS-1:0]      order_slot,
+
+  // lookup action
+  input  wire                    lookup_promote,
+  input  wire                    lookup_queue,
+  input  wire [STREAMS-1:0]      lookup_slot,
+  input  wire [3:0]              lookup_position,
+
+  // head skip
+  output wire                    skip_take,
+  output reg  [7:0]              skip_line,
+
+  // slot views
+  output wire [STREAMS-1:0]      live,
+  output wire [STREAMS*46-1:0]   next_addr,
+  output wire [STREAMS*5-1:0]    next_sequence,
+  output wire [STREAMS*5-1:0]    head_sequence,
+  output wire [STREAMS-1:0]      stride_neg,
+  output wire [STREAMS*7-1:0]    stride_mag,
+  output wire [STREAMS*3-1:0]    stride_exp,
+  output wire [STREAMS*4-1:0]    stride_inv,
+  output wire [STREAMS*8-1:0]    addr_low,
+  output wire [STREAMS-1:0]      lines_waiting,
+  output wire [STREAMS-1:0]      room,
+  output wire [STREAMS*3-1:0]    head_state,
+  output wire [STREAMS*8-1:0]    head_line,
+
+  // window views
+  output wire [STREAMS*48-1:0]   entry_state,
+  output wire [STREAMS*16-1:0]   entry_lap,
+  output wire [STREAMS*128-1:0]  entry_line
+);
+
+  localparam ENTRIES = STREAMS * 16;
+
+  localparam [2:0] EMPTY    = 3'd0;
+  localparam [2:0] PENDING  = 3'd1;
+  localparam [2:0] PROMOTED = 3'd2;
+  localparam [2:0] FILLED   = 3'd3;
+  localparam [2:0] QUEUED   = 3'd4;
+  localparam [2:0] SENT     = 3'd5;
+
+  // slot registers
+  reg [STREAMS-1:0]    live_q;
+  reg [STREAMS-1:0]    credited_q;
+  reg [STREAMS*46-1:0] next_addr_q;
+  reg [STREAMS*8-1:0]  addr_low_q;
+  reg [STREAMS-1:0]    neg_q;
+  reg [STREAMS*7-1:0]  mag_q;
+  reg [STREAMS*3-1:0]  exp_q;
+  reg [STREAMS*4-1:0]  inv_q;
+  reg [STREAMS*16-1:0] left_q;
+  reg [STREAMS*5-1:0]  next_seq_q;
+  reg [STREAMS*5-1:0]  head_seq_q;
+
+  // window registers
+  reg [ENTRIES*3-1:0]  state_q;
+  reg [ENTRIES-1:0]    lap_q;
+  reg [ENTRIES*8-1:0]  line_q;
+
+  // stride decode for the install
+  wire       install_neg = install_stride[7];
+  wire [7:0] install_abs = install_neg ? (8'd0 - install_stride) : install_stride;
+  wire [11:0] install_wide = {4'd0, install_abs};
+  reg  [2:0] install_exp;
+  reg  [3:1] install_odd;
+  reg  [3:0] install_inv;
+
+  always @(*) begin
+    if (install_abs[0])
+      install_exp = 3'd0;
+    else if (install_abs[1])
+      install_exp = 3'd1;
+    else if (install_abs[2])
+      install_exp = 3'd2;
+    else if (install_abs[3])
+      install_exp = 3'd3;
+    else if (install_abs[4])
+      install_exp = 3'd4;
+    else if (install_abs[5])
+      install_exp = 3'd5;
+    else
+      install_exp = 3'd6;
+  end
+
+  always @(*) begin
+    install_odd = install_wide[{1'b0, install_exp} + 4'd1 +: 3];
+  end
+
+  // inverse of the odd part modulo 16
+  always @(*) begin
+    case (install_odd)
+      3'd0:    install_inv = 4'd1;
+      3'd1:    install_inv = 4'd11;
+      3'd2:    install_inv = 4'd13;
+      3'd3:    install_inv = 4'd7;
+      3'd4:    install_inv = 4'd9;
+      3'd5:    install_inv = 4'd3;
+      3'd6:    install_inv = 4'd5;
+      default: install_inv = 4'd15;
+    endcase
+  end
+
+  // slot credits and install slot
+  wire [STREAMS-1:0] uncredited = ~live_q & ~credited_q;
+  wire [STREAMS-1:0] credit_pick;
+  wire [STREAMS-1:0] offered = ~live_q & credited_q;
+  wire [STREAMS-1:0] install_pick;
+
+  lowest_one #(.WIDTH(STREAMS)) u_credit_pick (
+    .request (uncredited),
+    .grant   (credit_pick)
+  );
+
+  lowest_one #(.WIDTH(STREAMS)) u_install_pick (
+    .request (offered),
+    .grant   (install_pick)
+  );
+
+  assign install_slot = install_pick & {STREAMS{install_valid}};
+
+  always @(posedge clk) begin
+    if (rst)
+      slot_credit <= 1'b0;
+    else
+      slot_credit <= |uncredited;
+  end
+
+  // head views and skip of lines that left early
+  wire [STREAMS-1:0] head_sent;
+  wire [STREAMS-1:0] skip_slot;
+  wire [STREAMS-1:0] pass;
+  wire [STREAMS-1:0] ended;
+
+  genvar slot;
+  generate
+    for (slot = 0; slot < STREAMS; slot = slot + 1) begin : g_head
+      wire [3:0] head_position = head_seq_q[slot*5 +: 4];
+      assign head_state[slot*3 +: 3] = state_q[(slot*16 + head_position)*3 +: 3];
+      assign head_line[slot*8 +: 8] = line_q[(slot*16 + head_position)*8 +: 8];
+      assign head_sent[slot] = head_state[slot*3 +: 3] == SENT;
+      assign ended[slot] = live_q[slot] & ~lines_waiting[slot] & (next_seq_q[slot*5 +: 5] == head_seq_q[slot*5 +: 5]);
+    end
+  endgenerate
+
+  lowest_one #(.WIDTH(STREAMS)) u_skip_pick (
+    .request (head_sent),
+    .grant   (skip_slot)
+  );
+
+  assign skip_take = |head_sent;
+  assign pass = skip_slot | order_slot;
+
+  integer pick_index;
+
+  always @(*) begin
+    skip_line = 8'd0;
+    for (pick_index = 0; pick_index < STREAMS; pick_index = pick_index + 1) begin
+      if (skip_slot[pick_index])
+        skip_line = skip_line | head_line[pick_index*8 +: 8];
+    end
+  end
+
+  // per-slot updates
+  wire [STREAMS*16-1:0] next_decode;
+  wire [STREAMS*16-1:0] head_decode;
+  wire [15:0]           early_decode = 16'd1 << early_position;
+  wire [15:0]           lookup_decode = 16'd1 << lookup_position;
+
+  generate
+    for (slot = 0; slot < STREAMS; slot = slot + 1) begin : g_slot
+      assign next_decode[slot*16 +: 16] = 16'd1 << next_seq_q[slot*5 +: 4];
+      assign head_decode[slot*16 +: 16] = 16'd1 << head_seq_q[slot*5 +: 4];
+
+      wire [7:0] stride_low = neg_q[slot] ? (8'd0 - {1'b0, mag_q[slot*7 +: 7]}) : {1'b0, mag_q[slot*7 +: 7]};
+      wire       chosen = choose_take & choose_slot[slot];
+
+      always @(posedge clk) begin
+        if (rst) begin
+          live_q[slot] <= 1'b0;
+          credited_q[slot] <= 1'b0;
+          next_seq_q[slot*5 +: 5] <= 5'd0;
+          head_seq_q[slot*5 +: 5] <= 5'd0;
+        end
+        else begin
+          if (install_slot[slot]) begin
+            live_q[slot] <= 1'b1;
+            credited_q[slot] <= 1'b0;
+          end
+          else if (ended[slot])
+            live_q[slot] <= 1'b0;
+          else if (credit_pick[slot])
+            credited_q[slot] <= 1'b1;
+
+          if (install_slot[slot])
+            next_seq_q[slot*5 +: 5] <= 5'd0;
+          else if (chosen)
+            next_seq_q[slot*5 +: 5] <= next_seq_q[slot*5 +: 5] + 5'd1;
+
+          if (install_slot[slot])
+            head_seq_q[slot*5 +: 5] <= 5'd0;
+          else if (pass[slot])
+            head_seq_q[slot*5 +: 5] <= head_seq_q[slot*5 +: 5] + 5'd1;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (install_slot[slot]) begin
+          next_addr_q[slot*46 +: 46] <= install_base;
+          addr_low_q[slot*8 +: 8] <= install_base[7:0];
+          neg_q[slot] <= install_neg;
+          mag_q[slot*7 +: 7] <= install_abs[6:0];
+          exp_q[slot*3 +: 3] <= install_exp;
+          inv_q[slot*4 +: 4] <= install_inv;
+          left_q[slot*16 +: 16] <= install_length;
+        end
+        else begin
+          if (commit_take && commit_slot[slot])
+            next_addr_q[slot*46 +: 46] <= commit_addr;
+          if (chosen) begin
+            addr_low_q[slot*8 +: 8] <= addr_low_q[slot*8 +: 8] + stride_low;
+            left_q[slot*16 +: 16] <= left_q[slot*16 +: 16] - 16'd1;
+          end
+        end
+      end
+
+      assign lines_waiting[slot] = |left_q[slot*16 +: 16];
+      assign room[slot] = (next_seq_q[slot*5 +: 5] - head_seq_q[slot*5 +: 5]) != 5'd16;
+    end
+  endgenerate
+
+  // window entries
+  wire [ENTRIES-1:0] fill_hit;
+  wire [ENTRIES-1:0] fill_hit_promoted;
+
+  genvar entry;
+  generate
+    for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : g_entry
+      localparam SLOT = entry / 16;
+      localparam POSITION = entry % 16;
+
+      wire [2:0] state = state_q[entry*3 +: 3];
+      wire       waiting = (state == PENDING) | (state == PROMOTED);
+      wire       choose_write = choose_take & choose_slot[SLOT] & next_decode[entry];
+      wire       pass_write = pass[SLOT] & head_decode[entry];
+      wire       early_write = early_take & early_slot[SLOT] & early_decode[POSITION];
+      wire       lookup_write = (lookup_promote | lookup_queue) & lookup_slot[SLOT] & lookup_decode[POSITION];
+      wire       fill_write = fill_hit[entry] & fill_generation_ok;
+      reg  [2:0] state_next;
+
+      assign fill_hit[entry] = fill_valid & waiting & (line_q[entry*8 +: 8] == fill_line);
+      assign fill_hit_promoted[entry] = fill_hit[entry] & (state == PROMOTED);
+      assign entry_fill[entry] = fill_write;
+
+      // a promoted return leaves by the bypass when a credit is free, else it queues
+      always @(*) begin
+        if (choose_write)
+          state_next = PENDING;
+        else if (pass_write)
+          state_next = EMPTY;
+        else if (early_write)
+          state_next = SENT;
+        else if (lookup_write)
+          state_next = lookup_promote ? PROMOTED : QUEUED;
+        else if (fill_write && state == PENDING)
+          state_next = FILLED;
+        else if (fill_write)
+          state_next = fill_bypass ? SENT : QUEUED;
+        else
+          state_next = state;
+      end
+
+      always @(posedge clk) begin
+        if (rst)
+          state_q[entry*3 +: 3] <= EMPTY;
+        else
+          state_q[entry*3 +: 3] <= state_next;
+      end
+
+      always @(posedge clk) begin
+        if (choose_write) begin
+          line_q[entry*8 +: 8] <= choose_line;
+          lap_q[entry] <= next_seq_q[SLOT*5 + 4];
+        end
+      end
+    end
+  endgenerate
+
+  assign fill_accept = fill_generation_ok & (|fill_hit);
+  assign fill_promoted = fill_generation_ok & (|fill_hit_promoted);
+
+  // slot and sequence number of the filled line
+  integer fill_index;
+
+  always @(*) begin
+    fill_slot = 5'd0;
+    fill_sequence = 5'd0;
+    for (fill_index = 0; fill_index < ENTRIES; fill_index = fill_index + 1) begin
+      if (fill_hit[fill_index]) begin
+        fill_slot = fill_slot | fill_index[8:4];
+        fill_sequence = fill_sequence | {lap_q[fill_index], fill_index[3:0]};
+      end
+    end
+  end
+
+  // views
+  assign live = live_q;
+  assign next_addr = next_addr_q;
+  assign next_sequence = next_seq_q;
+  assign head_sequence = head_seq_q;
+  assign stride_neg = neg_q;
+  assign stride_mag = mag_q;
+  assign stride_exp = exp_q;
+  assign stride_inv = inv_q;
+  assign addr_low = addr_low_q;
+  assign entry_state = state_q;
+  assign entry_lap = lap_q;
+  assign entry_line = line_q;
+
+endmodule
