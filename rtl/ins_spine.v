@@ -45,6 +45,7 @@ module ins_spine (
   end
 
   // ready shown at the pins, and its copy for the taken cycle
+  reg ready_pin;
   reg ready_reg;
   reg ready_shown;
 
@@ -74,6 +75,7 @@ module ins_spine (
   reg        found;
   reg  [3:0] assign_slice;
   reg  [7:0] free_total;
+  reg  [7:0] free_total_next;
   reg  [1:0] candidate;
   integer    step;
   integer    slice_index;
@@ -92,23 +94,34 @@ module ins_spine (
   end
 
   always @(*) begin
-    free_total = 8'd0;
     for (slice_index = 0; slice_index < 4; slice_index = slice_index + 1) begin
       assign_slice[slice_index] = placed & (chosen == slice_index[1:0]);
-      free_next[slice_index] = free[slice_index] + {5'd0, credit_in[slice_index]} - {5'd0, assign_slice[slice_index]};
-      free_total = free_total + {2'b00, free_next[slice_index]};
+      case ({credit_in[slice_index], assign_slice[slice_index]})
+        2'b10: free_next[slice_index] = free[slice_index] + 6'd1;
+        2'b01: free_next[slice_index] = free[slice_index] - 6'd1;
+        default: free_next[slice_index] = free[slice_index];
+      endcase
     end
+  end
+
+  // The total is kept apart from the rotation, so that ready does not wait for it.
+  always @(*) begin
+    free_total_next = free_total - {7'd0, placed};
+    for (slice_index = 0; slice_index < 4; slice_index = slice_index + 1)
+      free_total_next = free_total_next + {7'd0, credit_in[slice_index]};
   end
 
   always @(posedge clk) begin
     if (rst) begin
       for (slice_index = 0; slice_index < 4; slice_index = slice_index + 1)
         free[slice_index] <= 6'd0;
+      free_total <= 8'd0;
       last <= 2'd3;
     end
     else begin
       for (slice_index = 0; slice_index < 4; slice_index = slice_index + 1)
         free[slice_index] <= free_next[slice_index];
+      free_total <= free_total_next;
       if (placed)
         last <= chosen;
     end
@@ -116,20 +129,23 @@ module ins_spine (
 
   // An install may be taken while ready is shown, so one more slot is needed
   // then to show ready again in the next cycle.
-  wire slot_unclaimed = ready_reg ? (free_total >= 8'd2) : (free_total >= 8'd1);
+  wire slot_unclaimed = ready_reg ? (free_total_next >= 8'd2) : (free_total_next >= 8'd1);
 
   always @(posedge clk) begin
     if (rst) begin
+      ready_pin <= 1'b0;
       ready_reg <= 1'b0;
       ready_shown <= 1'b0;
     end
     else begin
+      ready_pin <= slot_unclaimed & ins_enable & all_ready;
       ready_reg <= slot_unclaimed & ins_enable & all_ready;
       ready_shown <= ready_reg;
     end
   end
 
-  assign ins_ready = ready_reg;
+  // The port has its own copy of ready, because its output budget is short.
+  assign ins_ready = ready_pin;
 
   // install registers to the slices
   reg [3:0]  out_valid;

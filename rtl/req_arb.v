@@ -102,20 +102,20 @@ module req_arb (
       genvar bank;
       for (bank = 0; bank < 4; bank = bank + 1) begin : g_bank
         reg  [ENTRY_BITS-1:0] bank_data;
-        reg                   bank_write;
         wire [1:0]            bank_number = bank;
         wire [1:0]            bank_offset = bank_number - write_pointer[1:0];
         wire [3:0]            bank_entry = write_pointer + {2'b00, bank_offset};
         integer               source;
 
+        // Writes fill the offsets below the write count, so the clock gate's
+        // enable does not wait for the data select.
+        wire                  bank_write = {1'b0, bank_offset} < write_count;
+
         always @(*) begin
           bank_data = {ENTRY_BITS{1'b0}};
-          bank_write = 1'b0;
           for (source = 0; source < 4; source = source + 1) begin
-            if (want[source] && rank[source] == bank_offset) begin
+            if (want[source] && rank[source] == bank_offset)
               bank_data = bank_data | in_entry[source];
-              bank_write = 1'b1;
-            end
           end
         end
 

@@ -65,13 +65,34 @@ module ret_xbar (
     end
   end
 
-  // collision count
-  // Channel 0 always wins, so at most three returns are lost in a cycle.
-  wire [3:0] channel_granted = grant[0] | grant[1] | grant[2] | grant[3];
-  wire [3:0] channel_lost = channel_live & ~channel_granted;
-  wire [1:0] drop_count = {1'b0, channel_lost[0] | channel_lost[1]} + {1'b0, channel_lost[2]} + {1'b0, channel_lost[3]};
   wire [3:0] slice_served = {|request[3], |request[2], |request[1], |request[0]};
-  reg  [1:0] dropped_reg;
+
+  // collision count, a cycle behind the switch
+  // The requests are registered apart from the select trees, which carry a
+  // load of 512 bits each. A channel loses when a lower channel names the same
+  // slice, and at most three are lost in a cycle.
+  reg  [15:0] request_seen;
+  reg  [1:0]  dropped_reg;
+  reg  [1:0]  drop_count;
+  reg  [3:0]  named;
+  integer     seen_slice;
+
+  always @(posedge clk) begin
+    if (rst)
+      request_seen <= 16'd0;
+    else
+      request_seen <= {request[3], request[2], request[1], request[0]};
+  end
+
+  always @(*) begin
+    drop_count = 2'd0;
+    for (seen_slice = 0; seen_slice < 4; seen_slice = seen_slice + 1) begin
+      named = request_seen[4*seen_slice +: 4];
+      drop_count = drop_count + {1'b0, named[1] & named[0]};
+      drop_count = drop_count + {1'b0, named[2] & |named[1:0]};
+      drop_count = drop_count + {1'b0, named[3] & |named[2:0]};
+    end
+  end
 
   always @(posedge clk) begin
     if (rst)
