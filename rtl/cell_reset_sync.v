@@ -1,5 +1,5 @@
-// Reset synchronizer: asynchronous assertion, release after two clock edges.
-// These two flops keep their asynchronous reset and stay off the scan chains;
+// Reset synchronizer with asynchronous assertion and release after two clock edges.
+// These two flops keep their asynchronous reset and stay off the scan chains.
 // scan_mode holds the output deasserted so that shift can run.
 module cell_reset_sync (
   input  wire clk,

@@ -1,4 +1,4 @@
-// Demand lookups: broadcast to the four slices and merge of their answers.
+// Demand lookups, broadcast to the four slices, and the merge of their answers.
 // A lookup taken at the pins in cycle t is at every slice's inputs in t+1, and
 // every slice answers exactly five cycles later. The spine carries the lookup's
 // ID and valid bit in a fixed pipeline beside the slices and registers the merged

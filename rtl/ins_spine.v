@@ -1,9 +1,9 @@
 // Install distribution. Each slice reports its free stream slots by credit
 // pulses, and the spine keeps a free count per slice. A legal install goes to
-// the next slice, in rotation after the last one served, that has a free slot;
-// an illegal one is taken and dropped. ins_ready is computed a cycle ahead and
-// counts the install that may be taken while it is shown, so every install that
-// it lets in finds a slot.
+// the next slice, in rotation after the last one served, that has a free slot,
+// and an illegal one is taken and dropped. ins_ready is computed a cycle ahead
+// and counts the install that may be taken while it is shown, so every install
+// that it lets in finds a slot.
 module ins_spine (
   input  wire         clk,
   input  wire         rst,

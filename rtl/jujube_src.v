@@ -491,8 +491,8 @@ module jujube_src (
     .ring_out      (slice_ring_out[63:48])
   );
 
-  // The flow stitches the spine's own chains into these; in RTL the scan
-  // path runs through the slices in the order 0, 2, 3, 1.
+  // In RTL the scan path runs through the slices in the order 0, 2, 3, 1.
+  // The flow stitches the spine's own chains into it.
   assign scan_out = slice_scan_out[15:8];
 
 endmodule

@@ -1,8 +1,8 @@
 // Return crossbar between the four scheduler channels and the four slices.
 // Each channel's return is registered at the notch, switched to the slice that
 // its tag's top two bits name, and registered once more for that slice. The
-// scheduler never sends two returns for one slice in a cycle; if it does, the
-// lower channel wins and the others are dropped and counted for the head.
+// scheduler must never send two returns for one slice in a cycle. If it does,
+// the lower channel wins and the others are dropped and counted for the head.
 module ret_xbar (
   input  wire          clk,
   input  wire          rst,

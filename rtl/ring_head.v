@@ -1,8 +1,8 @@
 // Head of the register ring and the spine's own registers. The ring enters
-// through a port register, passes the head's station and goes to slice 0; the
-// word that comes back from the last slice leaves through the output register.
-// The head counts return collisions, installs and rejected installs in the clk
-// domain, and its station copies them to the ring.
+// through a port register, passes the head's station and goes on to slice 0.
+// The word that comes back from the last slice leaves through the output
+// register. The head counts return collisions, installs and rejected installs
+// in the clk domain, and its station copies them to the ring.
 module ring_head (
   input  wire        clk,
   input  wire        rst,

@@ -101,7 +101,10 @@ module ring_station (
       control_request <= 1'b0;
   end
 
-  // held stable while the request is high
+  // Held stable while the request is high. After a reset of either side the
+  // hold register changes no sooner than one ring_clk cycle after the request
+  // falls, which is longer than the three clk cycles in which the clk side can
+  // still see the old request.
   always @(posedge ring_clk) begin
     if (control_start)
       control_hold <= control_ring;

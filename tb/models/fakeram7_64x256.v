@@ -67,7 +67,7 @@ module fakeram7_64x256 (
       end
     end
     else if (ce_in !== 1'b0) begin
-      // maybe an access: a read returns X, a possible write spoils its words
+      // an unknown enable may read or write, so both give X
       access_read = (we_in !== 1'b1);
       if (we_in !== 1'b0 && address_unknown) begin
         for (index = 0; index < WORDS; index = index + 1)
