@@ -1,5 +1,6 @@
 // Head of the register ring and the spine's own registers. The ring enters
-// through a port register, passes the head's station and goes on to slice 0.
+// through a port register, passes the head's station and a forward register,
+// and goes on to slice 0.
 // The word that comes back from the last slice leaves through the output
 // register. The head counts return collisions, installs and rejected installs
 // in the clk domain, and its station copies them to the ring.
@@ -42,6 +43,21 @@ module ring_head (
 
   assign ring_out = ring_out_reg;
 
+  // The slices leave ring reset two ring_clk cycles after the spine, and a slice
+  // takes its ring input straight into its station. This register holds a command
+  // sent in the first cycle after a ring reset until slice 0 is out of reset.
+  wire [15:0] station_out;
+  reg  [15:0] ring_forward;
+
+  always @(posedge ring_clk) begin
+    if (ring_rst)
+      ring_forward <= 16'h0000;
+    else
+      ring_forward <= station_out;
+  end
+
+  assign ring_to_slices = ring_forward;
+
   // status and counters
   reg        ret_collision;
   reg        ins_reject;
@@ -83,7 +99,7 @@ module ring_head (
     .clk      (clk),
     .rst      (rst),
     .ring_in  (ring_in_pin),
-    .ring_out (ring_to_slices),
+    .ring_out (station_out),
     .control  (control),
     .status   ({32'd0, ins_rejects, installs, ret_collisions, status_word})
   );
