@@ -5,7 +5,7 @@ create_clock -name scan_clk -period 10000 [get_ports {clk ring_clk}]
 set_clock_uncertainty -setup 30 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
-# shift mode
+# shift mode: scan chains shift
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
