@@ -35,7 +35,7 @@ leaf_libs = $(subst $$PLATFORM_DIR,$(PLATFORM_DIR),$(shell awk '$$1 == "$(1)" &&
 flow_common = flow/common.tcl flow/platform.tcl flow/macro_views.tcl flow/macros.txt flow/$(1)/settings.tcl
 script_name = $(subst $(firstword $(subst _, ,$(1)))_,,$(1))
 stage_script = $(if $(wildcard flow/$(1)/$(call script_name,$(2)).tcl),flow/$(1)/$(call script_name,$(2)).tcl,flow/$(call script_name,$(2)).tcl)
-run_stage = cd . && LEVEL=$(1) SDC=constraints/$(1)_func.sdc $(LAYOUT) -log build/$(1)/$(2).log $(call stage_script,$(1),$(2))
+run_stage = LEVEL=$(1) SDC=constraints/$(1)_func.sdc $(LAYOUT) -log build/$(1)/$(2).log $(call stage_script,$(1),$(2))
 
 # synthesis
 define synthesis_rules
@@ -72,12 +72,18 @@ build/src_slice/abstract.sum: build/src_slice/6_detail_place.odb flow/abstract.t
 	$(write_sum)
 
 build/src_slice/abstract/src_slice.lef build/src_slice/abstract/src_slice_SS.lib build/src_slice/abstract/src_slice_FF.lib &: build/src_slice/abstract.sum
-	$(call run_stage,src_slice,abstract) > /dev/null || { tail -20 build/src_slice/abstract.log; exit 1; }
+	for corner in SS FF; do \
+		CORNER=$$corner LEVEL=src_slice SDC=constraints/src_slice_func.sdc $(LAYOUT) -log build/src_slice/abstract_$$corner.log \
+			flow/abstract.tcl > /dev/null || { tail -20 build/src_slice/abstract_$$corner.log; exit 1; }; \
+	done
 
 # pictures of the placed levels
 pictures: build/src_slice/src_slice_placed.png build/jujube_src/jujube_src_placed.png
-build/%_placed.png: build/%/6_detail_place.def scripts/picture.tcl
-	LEVEL=$* $(PICTURE) scripts/picture.tcl > build/$*/picture.log 2>&1 || { tail build/$*/picture.log; exit 1; }
+define picture_rules
+build/$(1)/$(1)_placed.png: build/$(1)/6_detail_place.def scripts/picture.tcl
+	LEVEL=$(1) $(PICTURE) scripts/picture.tcl > build/$(1)/picture.log 2>&1 || { tail build/$(1)/picture.log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
 
 check-floorplan: build/src_slice/6_detail_place.odb build/jujube_src/6_detail_place.odb
 	LEVEL=src_slice $(LAYOUT) scripts/check_floorplan.tcl

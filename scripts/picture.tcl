@@ -1,0 +1,11 @@
+source flow/platform.tcl
+source flow/macro_views.tcl
+set level $::env(LEVEL)
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_detail_place"}]
+
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+foreach lef [macro_views $level lef] { read_lef $lef }
+read_def build/$level/$stage.def
+
+save_image -width 1600 build/$level/${level}_placed.png
