@@ -104,12 +104,7 @@ module req_arb (
         reg  [ENTRY_BITS-1:0] bank_data;
         wire [1:0]            bank_number = bank;
         wire [1:0]            bank_offset = bank_number - write_pointer[1:0];
-        wire [3:0]            bank_entry = write_pointer + {2'b00, bank_offset};
         integer               source;
-
-        // Writes fill the offsets below the write count, so the clock gate's
-        // enable does not wait for the data select.
-        wire                  bank_write = {1'b0, bank_offset} < write_count;
 
         always @(*) begin
           bank_data = {ENTRY_BITS{1'b0}};
@@ -123,7 +118,12 @@ module req_arb (
         for (row = 0; row < 4; row = row + 1) begin : g_row
           reg  [ENTRY_BITS-1:0] value;
           wire                  entry_clk;
-          wire                  entry_write = bank_write & (bank_entry == 4*row+bank);
+          wire [3:0]            entry_number = 4*row+bank;
+          wire [3:0]            entry_distance = entry_number - write_pointer;
+
+          // Writes fill the entries below the write count from the write pointer,
+          // so the clock gate's enable does not wait for the data select.
+          wire                  entry_write = entry_distance < {1'b0, write_count};
 
           cell_clock_gate u_gate (
             .clk         (clk),

@@ -46,9 +46,9 @@ module ret_xbar (
       running <= 1'b1;
   end
 
-  wire [3:0] channel_live = channel_valid & {4{running}};
-
   // requests by slice and channel
+  // The select ignores running, which only gates the valid bits and the
+  // clock gates, so that it stays off the 512-bit select trees.
   reg [3:0] request [0:3];
   reg [3:0] grant [0:3];
   integer   slice_index;
@@ -57,7 +57,7 @@ module ret_xbar (
   always @(*) begin
     for (slice_index = 0; slice_index < 4; slice_index = slice_index + 1) begin
       for (channel_index = 0; channel_index < 4; channel_index = channel_index + 1)
-        request[slice_index][channel_index] = channel_live[channel_index] & (channel_tag[16*channel_index+14 +: 2] == slice_index[1:0]);
+        request[slice_index][channel_index] = channel_valid[channel_index] & (channel_tag[16*channel_index+14 +: 2] == slice_index[1:0]);
       grant[slice_index][0] = request[slice_index][0];
       grant[slice_index][1] = request[slice_index][1] & ~request[slice_index][0];
       grant[slice_index][2] = request[slice_index][2] & ~|request[slice_index][1:0];
@@ -65,7 +65,7 @@ module ret_xbar (
     end
   end
 
-  wire [3:0] slice_served = {|request[3], |request[2], |request[1], |request[0]};
+  wire [3:0] slice_served = {|request[3], |request[2], |request[1], |request[0]} & {4{running}};
 
   // collision count, a cycle behind the switch
   // The requests are registered apart from the select trees, which carry a
@@ -81,7 +81,7 @@ module ret_xbar (
     if (rst)
       request_seen <= 16'd0;
     else
-      request_seen <= {request[3], request[2], request[1], request[0]};
+      request_seen <= {request[3], request[2], request[1], request[0]} & {16{running}};
   end
 
   always @(*) begin
