@@ -46,6 +46,7 @@ set tap_distance 25
 # routing
 set signal_layers M2-M6
 set clock_layers M4-M6
+set supply_top M6
 
 # power grid: M1 and M2 rails, M5 and M6 straps, pins on M6
 # M6 straps stand twice as far apart as M5 ones, to leave M6 free for the buses that cross the inner SRAM column.

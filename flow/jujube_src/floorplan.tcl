@@ -1,0 +1,87 @@
+source flow/common.tcl
+
+read_libraries
+read_verilog $build/synth.v
+link_design $level
+read_sdc $::env(SDC)
+
+# outline from the slice's abstract
+set block [ord::get_db_block]
+set db [ord::get_db]
+set master [$db findMaster $slice_master]
+set slice_width [ord::dbu_to_microns [$master getWidth]]
+set slice_height [ord::dbu_to_microns [$master getHeight]]
+set die_width [expr {2 * $slice_width + $spine_width + 2 * $core_margin}]
+set die_height [expr {2 * $slice_height + $row_channel + 2 * $core_margin}]
+set notch_depth [expr {$die_height * $notch_share}]
+set spine_west [expr {$core_margin + $slice_width}]
+set spine_east [expr {$spine_west + $spine_width}]
+proc notched {width height west east depth margin} {
+    list $margin $margin [expr {$west - $margin}] $margin [expr {$west - $margin}] [expr {$depth + $margin}] \
+        [expr {$east + $margin}] [expr {$depth + $margin}] [expr {$east + $margin}] $margin \
+        [expr {$width - $margin}] $margin [expr {$width - $margin}] [expr {$height - $margin}] \
+        $margin [expr {$height - $margin}]
+}
+initialize_floorplan -site $site \
+    -die_area [notched $die_width $die_height $spine_west $spine_east $notch_depth 0] \
+    -core_area [notched $die_width $die_height $spine_west $spine_east $notch_depth $core_margin]
+source $tracks_script
+
+# slices by query: index s stands in row s / 2 (north first) and column s % 2 (west first)
+set slices {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $slice_master} { lappend slices $inst }
+}
+if {[llength $slices] != 4} { error "found [llength $slices] $slice_master instances, expected 4" }
+foreach inst $slices {
+    set name [$inst getName]
+    if {![regexp {([0-9]+)$} $name -> index]} { error "can't tell the place of slice $name" }
+    set east [expr {$index % 2}]
+    set south [expr {$index / 2}]
+    set x [expr {$east ? $spine_east : $core_margin}]
+    set y [expr {$core_margin + ($south ? 0 : $slice_height + $row_channel)}]
+    place_macro -macro_name $name -location [list $x $y] -orientation [expr {$east ? "MY" : "R0"}] -exact
+    $inst setPlacementStatus FIRM
+}
+
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x [lindex $slice_halo 0] -halo_width_y [lindex $slice_halo 1]
+
+# pins, spread evenly over the spine's width on the north edge and on the notch's north edge
+proc ordered_ports {patterns} {
+    set ports {}
+    foreach pattern $patterns {
+        set matched [lsort -dictionary [lmap term [get_ports $pattern] { get_name $term }]]
+        if {![llength $matched]} { error "pin group $pattern matches no port" }
+        lappend ports {*}$matched
+    }
+    return $ports
+}
+
+# Each pin stands just inside its edge: inward is -1 on the north edge and 1 on the notch's.
+proc place_row {ports edge inward} {
+    global spine_west spine_width pin_layers pin_length
+    set tech [[ord::get_db] getTech]
+    set step [expr {$spine_width / [llength $ports]}]
+    set index 0
+    foreach port $ports {
+        set layer [lindex $pin_layers [expr {$index % [llength $pin_layers]}]]
+        set width [ord::dbu_to_microns [[$tech findLayer $layer] getWidth]]
+        set x [expr {$spine_west + ($index + 0.5) * $step}]
+        set y [expr {$edge + $inward * $pin_length / 2}]
+        place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [list $width $pin_length]
+        incr index
+    }
+}
+
+set north [ordered_ports $north_pin_order]
+set notch [ordered_ports $notch_pin_order]
+set all_ports [lmap term [get_ports *] { get_name $term }]
+if {[llength [lsort -unique [concat $north $notch]]] != [llength $all_ports]} {
+    error "pin order covers [llength [lsort -unique [concat $north $notch]]] of [llength $all_ports] ports"
+}
+place_row $north $die_height -1
+place_row $notch $notch_depth 1
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+save_stage 1_floorplan

@@ -1,0 +1,47 @@
+# floorplan
+# The slices stand in two rows on both sides of the spine, west ones as drawn and east ones
+# mirrored, so that every slice's pin edge faces the spine. The notch under the spine holds
+# the channel scheduler: it is as wide as the spine and an eighth of the die's height deep.
+set slice_master src_slice
+set spine_width 150.12
+set row_channel 5.4
+set notch_share 0.125
+set core_margin 1.08
+set slice_halo {1.08 1.08}
+
+# pins: mesh, install, demand, ring, clock and test on the north edge over the spine, and
+# the scheduler's returns and requests on the notch's north edge, west to east
+set pin_layers {M3 M5 M7}
+set pin_length 0.2
+set north_pin_order {
+    mesh2_* mesh0_*
+    ins_* dmd_*
+    clk ring_clk scan_clk rst_n ring_rst_n scan_mode scan_en scan_in* scan_out*
+    ring_in* ring_out*
+    mesh1_* mesh3_*
+}
+set notch_pin_order {
+    ret0_* req0_* ret1_* req1_* ret2_* req2_* ret3_* req3_*
+}
+
+# taps
+set tap_distance 25
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_top M9
+
+# power grid: M1 and M2 rails, M5 and M6 straps in the spine, M7 straps over everything
+# (they meet the slices' M6 pins), then the M8 and M9 mesh
+set m5_straps {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set m6_straps {-width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513}
+set m7_straps {-width 0.544 -spacing 0.192 -pitch 21.6 -offset 2.0}
+set m8_straps {-width 1.6 -spacing 1.0 -pitch 43.2 -offset 5.0}
+set m9_straps {-width 1.6 -spacing 1.0 -pitch 43.2 -offset 5.0}
+
+# placement
+set placement_density 0.68
+
+# scan chains
+set scan_strip 5.4
