@@ -1,0 +1,1097 @@
+// Tests of the Jujube-SRC testbench, included in jujube_src_tb
+
+// Sustained workload
+task automatic test_workload();
+  real returns_rate;
+  real releases_rate;
+  real start_ns;
+  real end_ns;
+  longint window;
+  scheduler.latency_low = 8;
+  scheduler.latency_high = 40;
+  memory.poison_per_1024 = 8;
+  trainer.length_low = 32;
+  trainer.length_high = 160;
+  trainer.install_percent = 100;
+  agent.lookup_percent = 25;
+  cycles(2500);
+  model.window_start = cycle + 1;
+  start_ns = $realtime;
+  cycles(8000);
+  model.window_end = cycle + 1;
+  end_ns = $realtime;
+  window = model.window_end - model.window_start;
+  drain(6000);
+  returns_rate = real'(model.window_returns) / real'(window);
+  releases_rate = real'(model.window_releases) / real'(window);
+  $display("FIGURE returns_per_cycle %0.3f", returns_rate);
+  $display("FIGURE releases_per_cycle %0.3f", releases_rate);
+  $display("FIGURE demand_latency_cycles %0d", model.dmd_latency);
+  $display("FIGURE promote_latency_cycles %0d", model.promote_latency_max);
+  $display("FIGURE window_start_ns %0.1f", start_ns);
+  $display("FIGURE window_end_ns %0.1f", end_ns);
+  $display("workload: %0d lookups, %0d hits, %0d promoted lines seen, %0d requests", model.total_lookups,
+           model.total_hits, model.promoted_lines, model.total_requests);
+  if ($rtoi(returns_rate * 1000.0 + 0.5) < 4000)
+    model.fail($sformatf("returns_per_cycle %0.3f, the requirement is 4", returns_rate));
+  if (releases_rate < 3.6)
+    model.fail($sformatf("releases_per_cycle %0.3f, the requirement is at least 3.6", releases_rate));
+  if (model.dmd_latency < 0)
+    model.fail("no lookup was answered");
+  if (model.promoted_lines == 0)
+    model.fail("the workload promoted no line, so promote_latency_cycles is not measured");
+  if (model.promote_latency_max > PROMOTE_LIMIT)
+    model.fail($sformatf("promote_latency_cycles %0d, the limit is %0d", model.promote_latency_max, PROMOTE_LIMIT));
+endtask
+
+// Lookups against every line state and every meeting in the line-state stage
+task automatic test_lookups();
+  int filled_first;
+  int filled_last;
+  pool_fill(filled_first);
+  lookups_basic();
+  return_sweep();
+  release_sweep();
+  head_move_sweep(1);
+  head_move_sweep(-1);
+  reinstall_sweep();
+  double_lookups();
+  shared_line();
+  early_then_reuse();
+  drain(4000);
+  pool_fill(filled_last);
+  if (filled_last != filled_first)
+    model.fail($sformatf("a slice held %0d lines at the end and %0d at the start: pool lines were lost", filled_last,
+                         filled_first));
+  check_registers("end of the lookup run");
+endtask
+
+// Every slot and as many pool lines as the block takes, with no return
+// coming back; the count of held lines must not change over the run.
+task automatic pool_fill(output int held_per_slice);
+  longint baseline [4];
+  int taken;
+  int waited;
+  stream_rec stream;
+  drain(4000);
+  for (int s = 0; s < 4; s++)
+    baseline[s] = requests_of_slice[s];
+  scheduler.hold_every = 1;
+  taken = 0;
+  forever begin
+    int sent;
+    sent = trainer.sent;
+    trainer.plan(random.address(), random.stride(), 40);
+    waited = 0;
+    while (trainer.sent == sent && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (trainer.sent == sent) begin
+      trainer.withdraw();
+      break;
+    end
+    taken++;
+    if (taken > 4 * 40)
+      break;
+  end
+  $display("[%0d] pool fill: %0d installs taken baseline ins_ready stayed low", cycle, taken);
+  if (taken % 4 != 0 || taken / 4 < 12 || taken / 4 > 32)
+    model.fail($sformatf("ins_ready stayed low after %0d installs; four slices of 12 to 32 slots take a multiple of 4",
+                         taken));
+  for (int s = 0; s < 4; s++)
+    if (model.live_count(s) != taken / 4)
+      model.fail($sformatf("slice %0d holds %0d streams after the fill, expected %0d", s, model.live_count(s),
+                           taken / 4));
+  // an install offered while ins_ready is low must wait
+  trainer.plan(random.address(), 1, 1);
+  for (int i = 0; i < 100; i++) begin
+    @(negedge clk);
+    if (ins_ready !== 1'b0) begin
+      model.fail("ins_ready is high with every slot claimed");
+      break;
+    end
+  end
+  trainer.withdraw();
+  wait_quiet_requests(100, 3000);
+  held_per_slice = int'(requests_of_slice[0] - baseline[0]);
+  $display("[%0d] pool fill: lines held per slice %0d %0d %0d %0d", cycle, requests_of_slice[0] - baseline[0],
+           requests_of_slice[1] - baseline[1], requests_of_slice[2] - baseline[2], requests_of_slice[3] - baseline[3]);
+  for (int s = 0; s < 4; s++) begin
+    if (requests_of_slice[s] - baseline[s] != held_per_slice)
+      model.fail($sformatf("slice %0d holds %0d lines after the fill, slice 0 holds %0d", s,
+                           requests_of_slice[s] - baseline[s], held_per_slice));
+    if (requests_of_slice[s] - baseline[s] > 256)
+      model.fail($sformatf("slice %0d holds %0d lines, more than its 256 pool lines", s, requests_of_slice[s] - baseline[s]));
+  end
+  scheduler.release_all(cycle);
+  drain(8000);
+endtask
+
+// Misses, a filled hit, a promotion, lookups of sent and promoted lines
+task automatic lookups_basic();
+  stream_rec stream;
+  int held[$];
+  line_rec promoted;
+  $display("[%0d] lookups: basic states", cycle);
+  held = '{2, 3, 4, 5};
+  held_stream(-1, 3, 8, held, stream);
+  if (stream == null)
+    return;
+  wait_returned(stream.lines[6], 400);
+  wait_returned(stream.lines[7], 400);
+  wait_left(stream.lines[1], 400);
+  agent.plan(random.address(), cycle + 2);
+  agent.plan(stream.lines[6].addr, cycle + 3);
+  agent.plan(stream.lines[3].addr, cycle + 4);
+  agent.plan(stream.lines[0].addr, cycle + 5);
+  agent.plan(stream.base + 46'd1, cycle + 6);
+  cycles(40);
+  if (!stream.lines[6].left() || !stream.lines[6].out_dmd)
+    model.fail($sformatf("filled line hit by a lookup did not leave early: %s", model.describe(stream.lines[6])));
+  agent.plan(stream.lines[6].addr, cycle + 2);
+  agent.plan(stream.lines[3].addr, cycle + 3);
+  agent.plan(stream.lines[7].addr, cycle + 4);
+  cycles(30);
+  promoted = stream.lines[3];
+  release_now(promoted, 4);
+  wait_left(promoted, 100);
+  if (promoted.left() && (!promoted.out_dmd || promoted.t_out - promoted.t_return > PROMOTE_LIMIT))
+    model.fail($sformatf("promoted line left %0d cycles after its return with dmd %0d", promoted.t_out - promoted.t_return,
+                         promoted.out_dmd));
+  cycles(10);
+  agent.plan(promoted.addr, cycle + 2);
+  cycles(20);
+  release_now(stream.lines[2], 3);
+  release_now(stream.lines[4], 5);
+  release_now(stream.lines[5], 7);
+  wait_left(stream.lines[5], 400);
+endtask
+
+// DR-2: a lookup from well baseline to after its line's return
+task automatic return_sweep();
+  $display("[%0d] lookups: sweep around a return", cycle);
+  for (int offset = -12; offset <= 8; offset++) begin
+    stream_rec stream;
+    int held[$];
+    longint at;
+    lookup_rec lookup;
+    held = '{0, 1};
+    held_stream(-1, random.stride(), 3, held, stream);
+    if (stream == null)
+      return;
+    wait_returned(stream.lines[2], 400);
+    at = cycle + 16;
+    scheduler.release_at(stream.lines[1].addr, at);
+    agent.plan(stream.lines[1].addr, at + offset);
+    cycles(16 + (offset > 0 ? offset : 0) + 2);
+    lookup = model.last_lookup;
+    cycles(30);
+    if (!stream.lines[1].left() || !stream.lines[1].out_dmd)
+      model.fail($sformatf("return sweep offset %0d: line did not leave early: %s", offset,
+                           model.describe(stream.lines[1])));
+    $display("  return sweep offset %0d: answer %s, line out %0d cycles after its return, dmd %0d", offset,
+             lookup.answered ? (lookup.hit ? "hit" : "miss") : "none", stream.lines[1].t_out - stream.lines[1].t_return,
+             stream.lines[1].out_dmd);
+    release_now(stream.lines[0], 2);
+    wait_left(stream.lines[2], 400);
+  end
+endtask
+
+// DR-2: a lookup from well baseline to after its line's in-order release
+task automatic release_sweep();
+  stream_rec stream;
+  int held[$];
+  longint at;
+  int release_delay;
+  int first_miss;
+  int last_hit;
+  $display("[%0d] lookups: sweep around an in-order release", cycle);
+  held = '{0};
+  held_stream(-1, random.stride(), 3, held, stream);
+  if (stream == null)
+    return;
+  wait_returned(stream.lines[1], 400);
+  wait_returned(stream.lines[2], 400);
+  at = cycle + 6;
+  scheduler.release_at(stream.lines[0].addr, at);
+  wait_left(stream.lines[1], 400);
+  release_delay = int'(stream.lines[1].t_out - at);
+  $display("  line 1 leaves %0d cycles after line 0 returns", release_delay);
+  first_miss = 1000;
+  last_hit = -1000;
+  for (int offset = release_delay - 22; offset <= release_delay + 2; offset++) begin
+    lookup_rec lookup;
+    wait_left(stream.lines[2], 400);
+    held_stream(-1, random.stride(), 3, held, stream);
+    if (stream == null)
+      return;
+    wait_returned(stream.lines[1], 400);
+    wait_returned(stream.lines[2], 400);
+    at = cycle + 30;
+    scheduler.release_at(stream.lines[0].addr, at);
+    agent.plan(stream.lines[1].addr, at + offset);
+    cycles(30 + offset + 2);
+    lookup = model.last_lookup;
+    wait_left(stream.lines[2], 400);
+    cycles(12);
+    if (!lookup.answered)
+      continue;
+    $display("  release sweep offset %0d: answer %s, line 1 out at %0d dmd %0d", offset - release_delay,
+             lookup.hit ? "hit" : "miss", stream.lines[1].t_out - lookup.t, stream.lines[1].out_dmd);
+    if (lookup.hit)
+      last_hit = offset;
+    else if (offset < first_miss)
+      first_miss = offset;
+  end
+  if (last_hit > first_miss)
+    model.fail($sformatf("release sweep: a lookup at offset %0d missed and a later one at %0d hit",
+                         first_miss - release_delay, last_hit - release_delay));
+  if (last_hit == -1000 || first_miss == 1000)
+    model.fail("release sweep did not cross the release: widen it");
+endtask
+
+// DR-4: a lookup for the head plus three strides while the head leaves
+task automatic head_move_sweep(int sign);
+  stream_rec stream;
+  int held[$];
+  longint at;
+  int release_delay;
+  int stride;
+  $display("[%0d] lookups: head moves between the match stages, stride sign %0d", cycle, sign);
+  held = '{0, 1};
+  stride = sign * random.range(1, 64);
+  held_stream(-1, stride, 8, held, stream);
+  if (stream == null)
+    return;
+  for (int i = 2; i < 8; i++)
+    wait_returned(stream.lines[i], 400);
+  at = cycle + 6;
+  scheduler.release_at(stream.lines[0].addr, at);
+  wait_left(stream.lines[0], 400);
+  release_delay = int'(stream.lines[0].t_out - at);
+  release_now(stream.lines[1], 2);
+  for (int offset = release_delay - 20; offset <= release_delay + 2; offset++) begin
+    wait_left(stream.lines[7], 400);
+    stride = sign * random.range(1, 64);
+    held_stream(-1, stride, 8, held, stream);
+    if (stream == null)
+      return;
+    for (int i = 2; i < 8; i++)
+      wait_returned(stream.lines[i], 400);
+    at = cycle + 24;
+    scheduler.release_at(stream.lines[0].addr, at);
+    agent.plan(stream.lines[3].addr, at + offset);
+    cycles(24 + offset + 30);
+    if (!stream.lines[3].left() || !stream.lines[3].out_dmd)
+      model.fail($sformatf("head move offset %0d: line 3 did not leave early: %s", offset - release_delay,
+                           model.describe(stream.lines[3])));
+    release_now(stream.lines[1], 2);
+  end
+  wait_left(stream.lines[7], 400);
+endtask
+
+// DR-4: lookups around the reinstall of a slice with the old stream's line
+task automatic reinstall_sweep();
+  $display("[%0d] lookups: reinstall of a slot", cycle);
+  for (int offset = -8; offset <= 8; offset++) begin
+    stream_rec old_stream;
+    stream_rec new_stream;
+    stream_rec filler;
+    addr_t base;
+    longint start;
+    int slice;
+    base = random.address();
+    slice = 1;
+    install_in_slice(slice, base, 1, 4, old_stream);
+    if (old_stream == null)
+      return;
+    for (int f = 0; f < 3; f++)
+      install(random.address(), 1, 1, filler);
+    wait_left(old_stream.lines[3], 400);
+    for (int i = 0; i < 3; i++)
+      scheduler.hold(base + 46'(i + 1));
+    start = cycle;
+    agent.plan(base + 46'd3, start + 10 + offset);
+    cycles(8);
+    trainer.plan(base + 46'd1, 1, 6);
+    cycles(4);
+    new_stream = model.last_stream();
+    if (new_stream.t_install != start + 10)
+      model.fail($sformatf("bench fault: reinstall taken at %0d, planned for %0d", new_stream.t_install, start + 10));
+    if (model.predicted_slice(new_stream) != slice)
+      model.fail("bench fault: the reinstall went to another slice");
+    for (int i = 0; i < 3; i++)
+      wait_held(new_stream.lines[i].addr, 400);
+    cycles(20);
+    for (int i = 0; i < 3; i++)
+      release_now(new_stream.lines[i], 2 + i);
+    wait_left(new_stream.lines[5], 400);
+  end
+endtask
+
+// Two lookups for one line at several spacings, filled and pending
+task automatic double_lookups();
+  int gaps[$];
+  $display("[%0d] lookups: two lookups for one line", cycle);
+  gaps = '{1, 2, 3, 4, 6, 8, 12, 20};
+  foreach (gaps[g]) begin
+    stream_rec stream;
+    int held[$];
+    longint at;
+    held = '{0};
+    held_stream(-1, random.stride(), 4, held, stream);
+    if (stream == null)
+      return;
+    wait_returned(stream.lines[2], 400);
+    at = cycle + 4;
+    agent.plan(stream.lines[2].addr, at);
+    agent.plan(stream.lines[2].addr, at + gaps[g]);
+    cycles(gaps[g] + 40);
+    agent.plan(stream.lines[2].addr, cycle + 2);
+    cycles(4);
+    release_now(stream.lines[0], 2);
+    wait_left(stream.lines[3], 400);
+
+    held = '{0, 2};
+    held_stream(-1, random.stride(), 4, held, stream);
+    if (stream == null)
+      return;
+    at = cycle + 4;
+    agent.plan(stream.lines[2].addr, at);
+    agent.plan(stream.lines[2].addr, at + gaps[g]);
+    cycles(gaps[g] + 20);
+    release_now(stream.lines[2], 2);
+    wait_left(stream.lines[2], 100);
+    agent.plan(stream.lines[2].addr, cycle + 2);
+    agent.plan(stream.lines[2].addr, cycle + 3);
+    cycles(6);
+    release_now(stream.lines[0], 2);
+    wait_left(stream.lines[3], 400);
+  end
+endtask
+
+// A line held by two streams, in two slices and in one slice
+task automatic shared_line();
+  stream_rec first;
+  stream_rec second;
+  stream_rec filler;
+  addr_t base;
+  addr_t shared;
+  $display("[%0d] lookups: a line held by two streams", cycle);
+
+  // two slices, both copies pending
+  base = random.address();
+  shared = base + 46'd4;
+  scheduler.hold(shared);
+  install(base, 1, 8, first);
+  install(shared - 46'd64, 64, 3, second);
+  wait_requested(second.lines[1], 400);
+  wait_requested(first.lines[4], 400);
+  while (scheduler.held_count(shared) < 2 && model.errors == 0)
+    @(negedge clk);
+  agent.plan(shared, cycle + 2);
+  cycles(20);
+  scheduler.release_at(shared, cycle + 3);
+  scheduler.release_at(shared, cycle + 4);
+  scheduler.hold_address.delete(shared);
+  wait_left(first.lines[7], 400);
+  wait_left(second.lines[2], 400);
+
+  // one slice, both copies filled, neither at its head
+  base = random.address();
+  shared = base + 46'd4;
+  for (int i = 0; i < 4; i++)
+    scheduler.hold(base + 46'(i));
+  scheduler.hold(shared - 46'd64);
+  install_in_slice(2, base, 1, 8, first);
+  for (int f = 0; f < 3; f++)
+    install(random.address(), 1, 1, filler);
+  install(shared - 46'd64, 64, 3, second);
+  if (model.predicted_slice(second) != 2)
+    model.fail("bench fault: the second holder went to another slice");
+  wait_returned(first.lines[4], 400);
+  wait_returned(second.lines[1], 400);
+  agent.plan(shared, cycle + 2);
+  cycles(30);
+  for (int i = 0; i < 4; i++)
+    scheduler.release_at(base + 46'(i), cycle + 3 + i);
+  scheduler.release_at(shared - 46'd64, cycle + 8);
+  wait_left(first.lines[7], 400);
+  wait_left(second.lines[2], 400);
+endtask
+
+// DR-3: head pending, next line filled and hit, the one after promoted,
+// then many new allocations in the slice baseline the head returns
+task automatic early_then_reuse();
+  stream_rec stream;
+  stream_rec other;
+  int held[$];
+  $display("[%0d] lookups: early lines and pool reuse", cycle);
+  held = '{0, 2};
+  held_stream(3, random.stride(), 8, held, stream);
+  if (stream == null)
+    return;
+  wait_returned(stream.lines[1], 400);
+  agent.plan(stream.lines[1].addr, cycle + 2);
+  agent.plan(stream.lines[2].addr, cycle + 3);
+  cycles(20);
+  release_now(stream.lines[2], 2);
+  wait_left(stream.lines[2], 100);
+  for (int k = 0; k < 10; k++)
+    install(random.address(), random.stride(), 40, other);
+  cycles(200);
+  release_now(stream.lines[0], 2);
+  wait_left(stream.lines[7], 400);
+endtask
+
+// Request credits returned late and at random, a channel's credits held,
+// and mesh credits withheld under promoted returns
+task automatic test_credits();
+  $display("[%0d] credits: scheduler credits returned at random", cycle);
+  scheduler.credit_low = 1;
+  scheduler.credit_high = 40;
+  random_traffic(3000, 100, 20);
+  drain(6000);
+  if (scheduler.taken != model.total_requests)
+    model.fail($sformatf("scheduler took %0d requests, the model saw %0d", scheduler.taken, model.total_requests));
+  scheduler.credit_low = 1;
+  scheduler.credit_high = 2;
+  channel_starved(1);
+  channel_starved(3);
+  drain(6000);
+  mesh_withheld(0, 1);
+  mesh_withheld(3, 0);
+endtask
+
+// DR-8: one channel's credits held while every slice has lines for it
+task automatic channel_starved(int channel);
+  longint baseline [4];
+  longint stopped;
+  $display("[%0d] credits: channel %0d held", cycle, channel);
+  trainer.install_percent = 100;
+  agent.lookup_percent = 10;
+  cycles(400);
+  scheduler.credit_hold[channel] = 1;
+  stopped = -1;
+  for (int c = 0; c < 4; c++)
+    baseline[c] = requests_on[c];
+  for (int i = 0; i < 400; i++) begin
+    @(negedge clk);
+    if (stopped < 0 && model.req_credits[channel] == 0)
+      stopped = cycle;
+    if (stopped >= 0 && cycle == stopped + 40)
+      for (int c = 0; c < 4; c++)
+        baseline[c] = requests_on[c];
+    if (stopped >= 0 && cycle == stopped + 80) begin
+      longint later;
+      later = 0;
+      for (int c = 0; c < 4; c++)
+        if (c != channel)
+          later += requests_on[c] - baseline[c];
+      $display("  channel %0d out of credits at %0d; other channels sent %0d requests in the next 40 cycles", channel,
+               stopped, later);
+      if (later == 0)
+        model.fail($sformatf("no request on any channel while channel %0d had no credits", channel));
+    end
+  end
+  if (stopped < 0)
+    model.fail($sformatf("channel %0d never ran out of credits while they were held", channel));
+  if (requests_on[channel] - baseline[channel] != 0 && stopped >= 0)
+    model.fail($sformatf("channel %0d sent %0d requests with no credit", channel, requests_on[channel] - baseline[channel]));
+  scheduler.credit_hold[channel] = 0;
+  cycles(300);
+  trainer.install_percent = 0;
+  agent.lookup_percent = 0;
+endtask
+
+// DR-5: mesh credits withheld while two promoted returns arrive back to
+// back, with one credit left (kept for early lines) or none
+task automatic mesh_withheld(int slice, int credits_left);
+  stream_rec promoted;
+  stream_rec flow;
+  stream_rec extra;
+  int held[$];
+  longint at;
+  longint resume;
+  line_rec first;
+  line_rec second;
+  int waited;
+  $display("[%0d] credits: mesh port %0d withheld with %0d credits left", cycle, slice, credits_left);
+  held = '{0, 1, 2};
+  held_stream(slice, 1, 3, held, promoted);
+  if (promoted == null)
+    return;
+  first = promoted.lines[1];
+  second = promoted.lines[2];
+  agent.plan(first.addr, cycle + 2);
+  agent.plan(second.addr, cycle + 3);
+  cycles(16);
+  if (credits_left == 0) begin
+    held = '{0};
+    held_stream(slice, 1, 3, held, extra);
+    wait_returned(extra.lines[1], 400);
+  end
+  mesh.hold[slice] = 1;
+  install_in_slice(slice, random.address(), 1, 40, flow);
+  waited = 0;
+  while (model.mesh_credits[slice] > 1 && waited < 600) begin
+    @(negedge clk);
+    waited++;
+  end
+  cycles(20);
+  if (model.mesh_credits[slice] != 1)
+    model.fail($sformatf("in-order lines left mesh port %0d with %0d credits, expected to stop at 1", slice,
+                         model.mesh_credits[slice]));
+  if (credits_left == 0) begin
+    agent.plan(extra.lines[1].addr, cycle + 2);
+    cycles(30);
+    if (model.mesh_credits[slice] != 0)
+      model.fail($sformatf("an early line did not take the last credit of port %0d", slice));
+  end
+  at = cycle + 5;
+  scheduler.release_at(first.addr, at);
+  scheduler.release_at(second.addr, at + 1);
+  resume = at + 30;
+  while (cycle < resume)
+    @(negedge clk);
+  mesh.hold[slice] = 0;
+  wait_left(second, 200);
+  wait_left(first, 200);
+  if (credits_left == 1 && first.left() && first.t_out - first.t_return > PROMOTE_LIMIT)
+    model.fail($sformatf("promoted line with the last credit left %0d cycles after its return",
+                         first.t_out - first.t_return));
+  foreach (flow.lines[i]) begin
+    line_rec line;
+    line = flow.lines[i];
+    if (line.left() && line.t_out >= resume &&
+        ((second.left() && line.t_out < second.t_out) || (first.left() && line.t_out < first.t_out)))
+      model.fail($sformatf("in-order %s left baseline a waiting promoted line", model.describe(line)));
+  end
+  release_now(promoted.lines[0], 2);
+  if (credits_left == 0)
+    release_now(extra.lines[0], 3);
+  drain(3000);
+endtask
+
+// Poison on every path, and stray returns
+task automatic test_poison();
+  stream_rec stream;
+  int held[$];
+  line_rec target;
+  bit [15:0] tag;
+  $display("[%0d] poison: in-order line", cycle);
+  begin
+    addr_t base;
+    base = random.address();
+    memory.forced_poison[line_address(base, 5, 2)] = 1;
+    install(base, 5, 6, stream);
+    wait_left(stream.lines[5], 600);
+    if (stream.lines[2].out_dmd || !stream.lines[2].return_poison)
+      model.fail("bench fault: the poisoned in-order line was not in order or not poisoned");
+  end
+
+  $display("[%0d] poison: filled line hit by a lookup", cycle);
+  begin
+    addr_t base;
+    base = random.address();
+    memory.forced_poison[line_address(base, -7, 3)] = 1;
+    scheduler.hold(base);
+    install(base, -7, 6, stream);
+    wait_returned(stream.lines[3], 400);
+    agent.plan(stream.lines[3].addr, cycle + 2);
+    cycles(30);
+    if (!stream.lines[3].left() || !stream.lines[3].out_dmd)
+      model.fail("the poisoned filled line did not leave early");
+    release_now(stream.lines[0], 2);
+    wait_left(stream.lines[5], 400);
+  end
+
+  $display("[%0d] poison: promoted line", cycle);
+  begin
+    addr_t base;
+    base = random.address();
+    memory.forced_poison[line_address(base, 2, 4)] = 1;
+    held = '{0, 4};
+    scheduler.hold(line_address(base, 2, 0));
+    scheduler.hold(line_address(base, 2, 4));
+    install(base, 2, 6, stream);
+    wait_held(stream.lines[4].addr, 400);
+    agent.plan(stream.lines[4].addr, cycle + 2);
+    cycles(20);
+    release_now(stream.lines[4], 2);
+    wait_left(stream.lines[4], 100);
+    if (!stream.lines[4].out_dmd)
+      model.fail("the poisoned promoted line did not leave early");
+    release_now(stream.lines[0], 2);
+    wait_left(stream.lines[5], 400);
+  end
+
+  $display("[%0d] poison: stray returns to filled lines", cycle);
+  held = '{0};
+  held_stream(2, 3, 6, held, stream);
+  if (stream != null) begin
+    wait_returned(stream.lines[2], 400);
+    wait_returned(stream.lines[4], 400);
+    target = stream.lines[2];
+    tag = target.tag;
+    scheduler.inject(target.channel, tag, ~memory.data(target.addr), 1'b1, cycle + 3);
+    scheduler.inject((target.channel + 1) % 4, {tag[15:6], 6'(tag[5:0] + 1)}, memory.data(target.addr) ^ {8{64'h5A5A}},
+                     1'b1, cycle + 5);
+    target = stream.lines[4];
+    tag = target.tag;
+    scheduler.inject(target.channel, tag, ~memory.data(target.addr), 1'b1, cycle + 7);
+    scheduler.inject((target.channel + 2) % 4, {tag[15:6], 6'(tag[5:0] - 1)}, memory.data(target.addr) ^ {8{64'hA5}},
+                     1'b1, cycle + 9);
+    cycles(20);
+    agent.plan(stream.lines[2].addr, cycle + 2);
+    cycles(30);
+    release_now(stream.lines[0], 2);
+    wait_left(stream.lines[5], 400);
+  end
+  drain(2000);
+
+  $display("[%0d] poison: stray return to a free line", cycle);
+  scheduler.inject(1, {2'd3, 8'(random.below(256)), 6'(random.below(64))}, {8{random.next()}}, 1'b0, cycle + 3);
+  cycles(20);
+  check_registers("after the stray returns");
+
+  $display("[%0d] poison: workload with poisoned returns", cycle);
+  memory.poison_per_1024 = 128;
+  random_traffic(2000, 100, 25);
+  drain(6000);
+  check_registers("end of the poison run");
+endtask
+
+// Strides at the limits, wrapping addresses, one-line and illegal installs
+task automatic test_strides();
+  stream_rec stream;
+  stream_rec wrap_up;
+  stream_rec wrap_down;
+  int held[$];
+  $display("[%0d] strides: limits and wrap-around", cycle);
+  install(random.address(), 64, 20, stream);
+  install(random.address(), -64, 20, stream);
+  install(random.address(), 1, 30, stream);
+  install(random.address(), -1, 30, stream);
+  install(random.address(), 0, 5, stream);
+  install(random.address(), 5, 0, stream);
+  install(random.address(), 65, 5, stream);
+  install(random.address(), -65, 5, stream);
+  install(random.address(), 127, 5, stream);
+  install(random.address(), -128, 5, stream);
+  install(random.address(), 0, 0, stream);
+  drain(3000);
+
+  // one-line streams back to back
+  for (int i = 0; i < 12; i++)
+    install(random.address(), (i % 2 == 0) ? 64 : -64 + i, 1, stream);
+  drain(2000);
+
+  // wrapping streams, with lines held so lookups find them pending
+  held = '{0, 3};
+  scheduler.hold(46'h3FFF_FFFF_FFFB);
+  scheduler.hold(line_address(46'h3FFF_FFFF_FFFB, 3, 3));
+  install(46'h3FFF_FFFF_FFFB, 3, 12, wrap_up);
+  scheduler.hold(46'd5);
+  scheduler.hold(line_address(46'd5, -2, 3));
+  install(46'd5, -2, 12, wrap_down);
+  wait_held(wrap_up.lines[3].addr, 400);
+  wait_held(wrap_down.lines[3].addr, 400);
+  for (int i = 4; i < 12; i++) begin
+    wait_returned(wrap_up.lines[i], 400);
+    wait_returned(wrap_down.lines[i], 400);
+  end
+  // lines that are surely held, and neighbours that no stream holds
+  agent.plan(wrap_up.lines[3].addr, cycle + 2);
+  agent.plan(wrap_down.lines[3].addr, cycle + 3);
+  agent.plan(wrap_up.lines[5].addr, cycle + 4);
+  agent.plan(wrap_down.lines[6].addr, cycle + 5);
+  agent.plan(wrap_up.lines[5].addr + 46'd1, cycle + 6);
+  agent.plan(wrap_down.lines[6].addr - 46'd1, cycle + 7);
+  agent.plan(line_address(46'h3FFF_FFFF_FFFB, 3, -1), cycle + 8);
+  agent.plan(line_address(46'h3FFF_FFFF_FFFB, 3, 12), cycle + 9);
+  agent.plan(line_address(46'd5, -2, 12), cycle + 10);
+  agent.plan(wrap_up.lines[4].addr ^ 46'h2000_0000_0000, cycle + 11);
+  cycles(40);
+  scheduler.release_at(wrap_up.lines[3].addr, cycle + 3);
+  scheduler.release_at(wrap_down.lines[3].addr, cycle + 4);
+  scheduler.release_at(wrap_up.lines[0].addr, cycle + 5);
+  scheduler.release_at(wrap_down.lines[0].addr, cycle + 6);
+  drain(2000);
+
+  // lookups across the match window of stride 64 and -64 streams
+  for (int sign = -1; sign <= 1; sign += 2) begin
+    addr_t base;
+    base = random.address();
+    scheduler.hold(base);
+    install(base, sign * 64, 40, stream);
+    wait_held(base, 400);
+    cycles(60);
+    for (int i = 0; i < 40; i += 3)
+      agent.plan(stream.lines[i].addr, cycle + 2 + i);
+    agent.plan(base + 46'(sign * 32), cycle + 50);
+    agent.plan(base - 46'(sign * 64), cycle + 51);
+    agent.plan(line_address(base, sign * 64, 40), cycle + 52);
+    cycles(80);
+    scheduler.release_at(base, cycle + 3);
+    drain(2000);
+  end
+
+  // a long stream and short random ones
+  install(random.address(), 37, 600, stream);
+  trainer.length_low = 1;
+  trainer.length_high = 8;
+  random_traffic(1500, 60, 20);
+  drain(4000);
+  check_registers("end of the stride run");
+endtask
+
+// Register ring accesses in every station
+task automatic test_ring();
+  ring_access burst[$];
+  bit [15:0] value;
+  $display("[%0d] ring: reset values", cycle);
+  ring_expect(HEAD_HOP, HEAD_CONTROL, 16'h0001, 16'h0001, "head CONTROL");
+  ring_expect(HEAD_HOP, HEAD_SCRATCH, 16'h0000, 16'hFFFF, "head SCRATCH");
+  for (int s = 0; s < 4; s++) begin
+    ring_expect(hop_of(s), SLICE_CONTROL, 16'h0001, 16'h0001, $sformatf("slice %0d CONTROL", s));
+    ring_expect(hop_of(s), SLICE_SCRATCH, 16'h0000, 16'hFFFF, $sformatf("slice %0d SCRATCH", s));
+  end
+  check_registers("after reset");
+
+  $display("[%0d] ring: scratch and control in every station", cycle);
+  for (int hop = 0; hop <= 4; hop++)
+    ring_write(hop, 1, 16'hA500 ^ 16'(hop * 16'h1111));
+  for (int hop = 0; hop <= 4; hop++)
+    ring_expect(hop, 1, 16'hA500 ^ 16'(hop * 16'h1111), 16'hFFFF, $sformatf("SCRATCH at hop %0d", hop));
+  ring_write(HEAD_HOP, HEAD_SCRATCH, 16'hFFFF);
+  ring_expect(HEAD_HOP, HEAD_SCRATCH, 16'hFFFF, 16'hFFFF, "head SCRATCH all ones");
+  ring_write(HEAD_HOP, HEAD_SCRATCH, 16'h8001);
+  ring_expect(HEAD_HOP, HEAD_SCRATCH, 16'h8001, 16'hFFFF, "head SCRATCH");
+  ring_expect(hop_of(3), SLICE_SCRATCH, 16'hA500 ^ 16'(3 * 16'h1111), 16'hFFFF, "slice 3 SCRATCH unchanged");
+  for (int hop = 1; hop <= 4; hop++) begin
+    ring_write(hop, SLICE_CONTROL, 16'h0000);
+    ring_expect(hop, SLICE_CONTROL, 16'h0000, 16'h0001, $sformatf("CONTROL at hop %0d cleared", hop));
+    ring_write(hop, SLICE_CONTROL, 16'h0001);
+    ring_expect(hop, SLICE_CONTROL, 16'h0001, 16'h0001, $sformatf("CONTROL at hop %0d set", hop));
+  end
+
+  $display("[%0d] ring: writes to read-only registers", cycle);
+  ring_write(HEAD_HOP, HEAD_STATUS, 16'hFFFF);
+  ring_write(HEAD_HOP, HEAD_INSTALLS, 16'h1234);
+  ring_write(HEAD_HOP, 6, 16'h4321);
+  ring_write(hop_of(2), SLICE_RETURNS, 16'h5555);
+  ring_write(hop_of(1), SLICE_LIVE_STREAMS, 16'h00FF);
+  check_registers("after writes to read-only registers");
+
+  $display("[%0d] ring: commands for no station", cycle);
+  begin
+    ring_access access;
+    access = ring.start(0, 6, 1, 16'h1357);
+    ring_wait(access);
+    access = ring.start(1, 7, 1, 16'h2468);
+    ring_wait(access);
+    access = ring.start(0, 7, 3, 16'h0000);
+    ring_wait(access);
+  end
+  ring_expect(HEAD_HOP, HEAD_SCRATCH, 16'h8001, 16'hFFFF, "head SCRATCH after a command for no station");
+
+  $display("[%0d] ring: back-to-back accesses", cycle);
+  for (int hop = 0; hop <= 4; hop++)
+    burst.push_back(ring.start(0, hop, 1, 16'd0));
+  burst.push_back(ring.start(1, 2, 1, 16'h0F0F));
+  burst.push_back(ring.start(0, 2, 1, 16'd0));
+  foreach (burst[i])
+    ring_wait(burst[i]);
+  for (int hop = 0; hop <= 4; hop++) begin
+    bit [15:0] expected;
+    expected = hop == 0 ? 16'h8001 : 16'hA500 ^ 16'(hop * 16'h1111);
+    if (burst[hop].answer_data !== expected)
+      model.fail($sformatf("burst read at hop %0d gave %h, expected %h", hop, burst[hop].answer_data, expected));
+  end
+  if (burst[6].answer_data !== 16'h0F0F)
+    model.fail($sformatf("burst read after a write gave %h, expected 0f0f", burst[6].answer_data));
+
+  $display("[%0d] ring: counters in mid-traffic", cycle);
+  trainer.install_percent = 100;
+  agent.lookup_percent = 25;
+  cycles(600);
+  for (int i = 0; i < 3; i++) begin
+    ring_access access;
+    int low;
+    int high;
+    access = ring.start(0, hop_of(0), SLICE_RETURNS, 16'd0);
+    ring_wait(access);
+    high = history_returns[history_returns.size() - 1];
+    low = history_returns[history_returns.size() > 30 ? history_returns.size() - 30 : 0];
+    if (16'(access.answer_data - 16'(low)) > 16'(high - low))
+      model.fail($sformatf("RETURNS of slice 0 read %0d in mid-traffic, the model counted %0d to %0d",
+                           access.answer_data, low, high));
+    access = ring.start(0, HEAD_HOP, HEAD_INSTALLS, 16'd0);
+    ring_wait(access);
+    high = history_installs[history_installs.size() - 1];
+    low = history_installs[history_installs.size() > 30 ? history_installs.size() - 30 : 0];
+    if (16'(access.answer_data - 16'(low)) > 16'(high - low))
+      model.fail($sformatf("INSTALLS read %0d in mid-traffic, the model counted %0d to %0d", access.answer_data, low,
+                           high));
+    cycles(100);
+  end
+  drain(6000);
+  check_registers("after traffic");
+
+  $display("[%0d] ring: REQ_ENABLE cleared in slice 2", cycle);
+  ring_write(hop_of(2), SLICE_CONTROL, 16'h0000);
+  ring_cycles(15);
+  trainer.install_percent = 100;
+  agent.lookup_percent = 10;
+  cycles(100);
+  begin
+    longint baseline [4];
+    for (int s = 0; s < 4; s++)
+      baseline[s] = requests_of_slice[s];
+    cycles(500);
+    if (requests_of_slice[2] != baseline[2])
+      model.fail($sformatf("slice 2 sent %0d requests with REQ_ENABLE cleared", requests_of_slice[2] - baseline[2]));
+    if (model.live_in_slice(2) == 0)
+      model.fail("bench fault: slice 2 had no stream waiting while its requests were off");
+    for (int s = 0; s < 4; s++)
+      if (s != 2 && requests_of_slice[s] == baseline[s])
+        model.fail($sformatf("slice %0d stopped requesting while only slice 2 was disabled", s));
+    trainer.install_percent = 0;
+    agent.lookup_percent = 0;
+    ring_write(hop_of(2), SLICE_CONTROL, 16'h0001);
+    baseline[2] = requests_of_slice[2];
+    ring_cycles(15);
+    cycles(100);
+    if (requests_of_slice[2] == baseline[2])
+      model.fail("slice 2 did not request again after REQ_ENABLE was set");
+  end
+  drain(6000);
+
+  $display("[%0d] ring: INS_ENABLE cleared", cycle);
+  ring_write(HEAD_HOP, HEAD_CONTROL, 16'h0000);
+  ring_cycles(15);
+  begin
+    int sent;
+    stream_rec stream;
+    sent = trainer.sent;
+    trainer.plan(random.address(), 3, 10);
+    for (int i = 0; i < 300; i++) begin
+      @(negedge clk);
+      if (ins_ready !== 1'b0) begin
+        model.fail("ins_ready is high with INS_ENABLE cleared");
+        break;
+      end
+    end
+    if (trainer.sent != sent)
+      model.fail("an install was taken with INS_ENABLE cleared");
+    ring_write(HEAD_HOP, HEAD_CONTROL, 16'h0001);
+    ring_cycles(15);
+    cycles(20);
+    if (trainer.sent == sent)
+      model.fail("the install offered under INS_ENABLE 0 was not taken after it was set");
+  end
+  drain(2000);
+  ring_expect(HEAD_HOP, HEAD_CONTROL, 16'h0001, 16'h0001, "head CONTROL");
+  check_registers("end of the ring run");
+endtask
+
+// Each reset alone in mid-traffic, with an access right after it
+task automatic test_resets();
+  longint first_ready;
+  longint baseline;
+  stream_rec stream;
+  ring_access access;
+  $display("[%0d] resets: clk reset in mid-traffic", cycle);
+  ring_write(hop_of(2), SLICE_SCRATCH, 16'h1234);
+  ring_write(HEAD_HOP, HEAD_SCRATCH, 16'hBEEF);
+  ring_write(hop_of(3), SLICE_CONTROL, 16'h0000);
+  scheduler.credit_high = 6;
+  mesh.drain_high = 6;
+  trainer.install_percent = 100;
+  agent.lookup_percent = 30;
+  cycles(1200);
+  trainer.install_percent = 0;
+  while (!trainer.idle())
+    @(negedge clk);
+  if (model.live_streams() == 0 || scheduler.outstanding() == 0)
+    model.fail("bench fault: no traffic in flight at the clk reset");
+
+  junk_in_reset = 1;
+  #(period_ns * 0.3);
+  rst_n = 0;
+  cycles(3);
+  trainer.plan(random.address(), 1, 24);
+  agent.plan(random.address(), cycle + 1);
+  fork
+    begin
+      access = ring.start(0, hop_of(2), SLICE_SCRATCH, 16'd0);
+      ring_wait(access);
+      if (access.answer_data !== 16'h1234)
+        model.fail($sformatf("slice 2 SCRATCH read %h during a clk reset, expected 1234", access.answer_data));
+    end
+    cycles(30);
+  join
+  junk_in_reset = 0;
+  @(negedge clk);
+  #(period_ns * 0.1);
+  rst_n = 1;
+  first_ready = -1;
+  for (int i = 0; i < 300 && first_ready < 0; i++) begin
+    @(negedge clk);
+    if (ins_ready === 1'b1)
+      first_ready = cycle + 1;
+  end
+  cycles(2);
+  stream = model.last_stream();
+  if (stream == null || stream.t_install != first_ready)
+    model.fail($sformatf("the install offered through the reset was not taken in the first ready cycle %0d", first_ready));
+  if (model.last_lookup == null || model.total_lookups == 0)
+    model.fail("the lookup offered through the reset was not taken");
+  else if (model.last_lookup.t != first_ready)
+    $display("  note: lookup taken at %0d, install at %0d (dmd_ready and ins_ready rose apart)", model.last_lookup.t,
+             first_ready);
+
+  // REQ_ENABLE of slice 3 is 0 in the ring and comes back into the clk domain
+  ring_cycles(15);
+  cycles(64);
+  baseline = requests_of_slice[3];
+  trainer.install_percent = 100;
+  agent.lookup_percent = 30;
+  cycles(400);
+  if (requests_of_slice[3] != baseline)
+    model.fail("slice 3 requested after the clk reset although its REQ_ENABLE is 0 in the ring");
+  ring_expect(hop_of(2), SLICE_SCRATCH, 16'h1234, 16'hFFFF, "slice 2 SCRATCH after the clk reset");
+  ring_expect(HEAD_HOP, HEAD_SCRATCH, 16'hBEEF, 16'hFFFF, "head SCRATCH after the clk reset");
+  ring_expect(hop_of(3), SLICE_CONTROL, 16'h0000, 16'h0001, "slice 3 CONTROL after the clk reset");
+  ring_write(hop_of(3), SLICE_CONTROL, 16'h0001);
+  cycles(600);
+  drain(6000);
+  check_registers("after the clk reset");
+
+  $display("[%0d] resets: ring reset in mid-traffic", cycle);
+  ring_write(hop_of(1), SLICE_CONTROL, 16'h0000);
+  ring_write(hop_of(0), SLICE_SCRATCH, 16'h7777);
+  trainer.install_percent = 100;
+  agent.lookup_percent = 30;
+  ring_cycles(15);
+  cycles(300);
+  baseline = requests_of_slice[1];
+  cycles(100);
+  if (requests_of_slice[1] != baseline)
+    model.fail("slice 1 requested with REQ_ENABLE cleared");
+  access = ring.start(0, hop_of(3), SLICE_RETURNS, 16'd0);
+  ring_cycles(2);
+  #1.1;
+  ring_rst_n = 0;
+  ring_cycles(8);
+  if (!access.lost && !access.complete)
+    model.fail("bench fault: the access on the ring was not dropped by the ring reset");
+  begin
+    ring_access first;
+    first = new;
+    first.write = 1;
+    first.hop = HEAD_HOP;
+    first.index = HEAD_SCRATCH;
+    first.data = 16'h5A5A;
+    ring_release_word = first.command();
+    ring.prime(first);
+    ring_release_pending = 1;
+    ring_wait(first);
+    if (!first.complete)
+      model.fail("the command in the first ring cycle after the ring reset was lost");
+  end
+  ring_expect(HEAD_HOP, HEAD_SCRATCH, 16'h5A5A, 16'hFFFF, "head SCRATCH written in the first ring cycle");
+  ring_expect(hop_of(0), SLICE_SCRATCH, 16'h0000, 16'hFFFF, "slice 0 SCRATCH after the ring reset");
+  ring_expect(hop_of(1), SLICE_CONTROL, 16'h0001, 16'h0001, "slice 1 CONTROL after the ring reset");
+  baseline = requests_of_slice[1];
+  ring_cycles(15);
+  cycles(100);
+  if (requests_of_slice[1] == baseline)
+    model.fail("slice 1 did not request again after the ring reset");
+  cycles(400);
+  drain(6000);
+  check_registers("after the ring reset");
+endtask
+
+// Two returns for one slice in one cycle
+task automatic test_collision();
+  stream_rec stream;
+  int held[$];
+  addr_t base;
+  int lower;
+  int dropped;
+  $display("[%0d] collision: two returns for one slice in one cycle", cycle);
+  trainer.length_low = 16;
+  trainer.length_high = 64;
+  trainer.install_percent = 50;
+  cycles(300);
+  trainer.install_percent = 0;
+  do
+    base = random.address();
+  while (channel_of(base + 46'd2) == channel_of(base + 46'd3));
+  scheduler.hold(base + 46'd2);
+  scheduler.hold(base + 46'd3);
+  install_in_slice(1, base, 1, 6, stream);
+  wait_held(base + 46'd2, 400);
+  wait_held(base + 46'd3, 400);
+  scheduler.release_at(base + 46'd2, cycle + 6);
+  scheduler.release_at(base + 46'd3, cycle + 6);
+  lower = channel_of(base + 46'd2) < channel_of(base + 46'd3) ? 2 : 3;
+  dropped = lower == 2 ? 3 : 2;
+  trainer.install_percent = 50;
+  cycles(600);
+  trainer.install_percent = 0;
+  drain(6000);
+  for (int i = 0; i < 6; i++) begin
+    bit expect_left;
+    expect_left = i < dropped;
+    if (stream.lines[i].left() != expect_left)
+      model.fail($sformatf("after the collision, line %0d of the stream %s (the line at %0d was dropped)", i,
+                           expect_left ? "never left" : "left", dropped));
+  end
+  if (!stream.lines[dropped].dropped || stream.lines[lower].t_return < 0)
+    model.fail("bench fault: the collision did not drop the higher channel's return");
+  check_registers("after the collision");
+
+  $display("[%0d] collision: clk reset clears it", cycle);
+  #(period_ns * 0.3);
+  rst_n = 0;
+  cycles(12);
+  #(period_ns * 0.2);
+  rst_n = 1;
+  wait_ready(300);
+  check_registers("after the clk reset");
+  trainer.install_percent = 100;
+  agent.lookup_percent = 20;
+  cycles(800);
+  drain(6000);
+  check_registers("end of the collision run");
+endtask
+
+// Random stress: slow and random credits, stalled mesh ports, many lookups
+task automatic test_random();
+  $display("[%0d] random: stress", cycle);
+  scheduler.latency_low = 2;
+  scheduler.latency_high = 120;
+  scheduler.credit_low = 1;
+  scheduler.credit_high = 12;
+  mesh.drain_low = 1;
+  mesh.drain_high = 24;
+  memory.poison_per_1024 = 64;
+  trainer.length_low = 1;
+  trainer.length_high = 80;
+  trainer.install_percent = 60;
+  agent.lookup_percent = 50;
+  for (int round = 0; round < 8; round++) begin
+    int port;
+    port = random.below(4);
+    cycles(300);
+    mesh.hold[port] = 1;
+    cycles(random.range(10, 80));
+    mesh.hold[port] = 0;
+  end
+  drain(8000);
+  check_registers("end of the random run");
+endtask
