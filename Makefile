@@ -71,8 +71,8 @@ build/src_slice/abstract.sum: build/src_slice/6_detail_place.odb flow/abstract.t
 		$(call macro_files,src_slice,lef|lib) $(call sdc_files,src_slice) FORCE
 	$(write_sum)
 
-build/src_slice/abstract/src_slice.lef build/src_slice/abstract/src_slice_SS.lib build/src_slice/abstract/src_slice_FF.lib &: build/src_slice/abstract.sum
-	for corner in SS FF; do \
+build/src_slice/abstract/src_slice.lef $(foreach corner,SS FF TT,build/src_slice/abstract/src_slice_$(corner).lib) &: build/src_slice/abstract.sum
+	for corner in SS FF TT; do \
 		CORNER=$$corner LEVEL=src_slice SDC=constraints/src_slice_func.sdc $(LAYOUT) -log build/src_slice/abstract_$$corner.log \
 			flow/abstract.tcl > /dev/null || { tail -20 build/src_slice/abstract_$$corner.log; exit 1; }; \
 	done
