@@ -7,7 +7,6 @@ export PLATFORM_DIR THREADS
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 
 LEVELS := src_slice jujube_src
-STAGES := 1_floorplan 2_grid 3_scan 4_global_place 5_stitch 6_detail_place
 
 .PHONY: all synth synth-slice synth-top place place-slice place-top check-floorplan pictures clean FORCE
 all: place
