@@ -1,7 +1,9 @@
 // Release output stage. A promoted return is copied from the stream buffer's
-// write register straight to the output, and any other line comes from the
-// SRAM read of the previous cycle. The line address is rebuilt from its
-// stream: the next committed address less the strides between the two.
+// fill register straight to the output, and any other line comes from the
+// SRAM read of the previous cycle. A bypass that the fill does not confirm (a
+// stray return) is dropped here. The line address is rebuilt from its stream:
+// the next written-back address less the strides between the two, counted by
+// the arbiter.
 module cw_bypass #(
   parameter STREAMS = 28
 ) (
@@ -12,18 +14,20 @@ module cw_bypass #(
   input  wire                    release_valid,
   input  wire                    release_bypass,
   input  wire                    release_dmd,
-  input  wire [4:0]              release_slot,
-  input  wire [4:0]              release_sequence,
+  input  wire [STREAMS-1:0]      release_slot,
+  input  wire [4:0]              release_steps,
   input  wire                    release_poison,
 
-  // line data
+  // return in its fill cycle
+  input  wire                    fill_promoted,
+  input  wire                    fill_poison,
+  input  wire [511:0]            fill_data,
+
+  // SRAM read of the previous cycle
   input  wire [511:0]            read_data,
-  input  wire [511:0]            write_data,
 
   // slot views for the address
   input  wire [STREAMS*46-1:0]   next_addr,
-  input  wire [STREAMS*5-1:0]    next_sequence,
-  input  wire [STREAMS-1:0]      commit_pending,
   input  wire [STREAMS-1:0]      stride_neg,
   input  wire [STREAMS*7-1:0]    stride_mag,
 
@@ -36,13 +40,25 @@ module cw_bypass #(
 );
 
   // line address
-  wire [31:0]  slot = {27'd0, release_slot};
-  wire [45:0]  base = next_addr[slot*46 +: 46];
-  wire [4:0]   committed = next_sequence[slot*5 +: 5] - {4'd0, commit_pending[slot +: 1]};
-  wire [4:0]   steps = committed - release_sequence;
-  wire [11:0]  span = steps * stride_mag[slot*7 +: 7];
-  wire         neg = stride_neg[slot +: 1];
-  wire [45:0]  addr = neg ? (base + {34'd0, span}) : (base - {34'd0, span});
+  reg     [45:0] base;
+  reg     [6:0]  mag;
+  integer        scan;
+
+  always @(*) begin
+    base = 46'd0;
+    mag = 7'd0;
+    for (scan = 0; scan < STREAMS; scan = scan + 1) begin
+      if (release_slot[scan]) begin
+        base = base | next_addr[scan*46 +: 46];
+        mag = mag | stride_mag[scan*7 +: 7];
+      end
+    end
+  end
+
+  wire [11:0] span = release_steps * mag;
+  wire        neg = |(release_slot & stride_neg);
+  wire [46:0] addr_wide = {base, 1'b1} + {({34'd0, span} ^ {46{~neg}}), ~neg};
+  wire [45:0] addr = addr_wide[46:1];
 
   always @(posedge clk) begin
     if (rst) begin
@@ -50,15 +66,15 @@ module cw_bypass #(
       rel_dmd <= 1'b0;
     end
     else begin
-      rel_valid <= release_valid;
+      rel_valid <= release_valid & (fill_promoted | ~release_bypass);
       rel_dmd <= release_dmd;
     end
   end
 
   always @(posedge clk) begin
     rel_addr <= addr;
-    rel_data <= release_bypass ? write_data : read_data;
-    rel_poison <= release_poison;
+    rel_data <= release_bypass ? fill_data : read_data;
+    rel_poison <= release_bypass ? fill_poison : release_poison;
   end
 
 endmodule

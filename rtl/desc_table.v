@@ -1,11 +1,10 @@
-// Stream descriptor table. Each slot holds one stream: the address and
-// sequence number of its next line to request, the sequence number of its head
-// (next line to release), the stride and the lines still to request. Each slot
-// also holds a window of 16 entries indexed by the low four bits of a line's
-// sequence number, with the line's pool index, its state and bit 4 of its
-// sequence number, so a lookup can tell line n from line n + 16. All
-// line-state writes of a cycle land here in one stage: request, pass, early
-// release, lookup action and return fill, in that priority per entry.
+// Stream descriptor table. A slot holds one stream: the sequence numbers of its
+// next line to request and of its head, the address of the next line whose
+// request has been written back, the stride and the lines left to request. Its
+// window of 16 entries, indexed by the low four bits of a sequence number, holds
+// each line's pool index, state and bit 4 of its sequence number, so a lookup
+// can tell line n from line n + 16. All line-state writes of a cycle land here:
+// request, pass, early release, lookup action and return fill, in that priority.
 module desc_table #(
   parameter STREAMS = 28
 ) (
@@ -20,24 +19,20 @@ module desc_table #(
   output wire [STREAMS-1:0]      install_slot,
   output reg                     slot_credit,
 
-  // request choice and address commit
+  // request choice and address write-back
   input  wire                    choose_take,
   input  wire [STREAMS-1:0]      choose_slot,
   input  wire [7:0]              choose_line,
-  input  wire                    commit_take,
-  input  wire [STREAMS-1:0]      commit_slot,
-  input  wire [45:0]             commit_addr,
+  input  wire [STREAMS-1:0]      writeback_slot,
+  input  wire [45:0]             writeback_addr,
 
-  // return fill
+  // return in its fill cycle
   input  wire                    fill_valid,
   input  wire [7:0]              fill_line,
   input  wire                    fill_generation_ok,
   input  wire                    fill_bypass,
   output wire                    fill_accept,
   output wire                    fill_promoted,
-  output reg  [4:0]              fill_slot,
-  output reg  [4:0]              fill_sequence,
-  output wire [STREAMS*16-1:0]   entry_fill,
 
   // releases
   input  wire                    early_take,
@@ -45,11 +40,12 @@ module desc_table #(
   input  wire [3:0]              early_position,
   input  wire [STREAMS-1:0]      order_slot,
 
-  // lookup action
-  input  wire                    lookup_promote,
-  input  wire                    lookup_queue,
+  // lookup target and room for its action
+  input  wire                    lookup_found,
   input  wire [STREAMS-1:0]      lookup_slot,
   input  wire [3:0]              lookup_position,
+  input  wire                    promote_room,
+  input  wire                    queue_room,
 
   // head skip
   output wire                    skip_take,
@@ -67,7 +63,8 @@ module desc_table #(
   output wire [STREAMS*8-1:0]    addr_low,
   output wire [STREAMS-1:0]      lines_waiting,
   output wire [STREAMS-1:0]      room,
-  output wire [STREAMS*3-1:0]    head_state,
+  output reg  [STREAMS-1:0]      head_filled,
+  output reg  [STREAMS*2-1:0]    head_bank,
   output wire [STREAMS*8-1:0]    head_line,
 
   // window views
@@ -171,19 +168,60 @@ module desc_table #(
       slot_credit <= |uncredited;
   end
 
-  // head views and skip of lines that left early
-  wire [STREAMS-1:0] head_sent;
+  // Head flags and bank, registered from the next state of the head and the
+  // entry after it, so the release arbiter starts from flops. The bank may lag
+  // a write of the same cycle only while the head is not yet filled.
+  reg  [STREAMS-1:0] head_sent;
   wire [STREAMS-1:0] skip_slot;
   wire [STREAMS-1:0] pass;
   wire [STREAMS-1:0] ended;
+  wire [ENTRIES-1:0] filled_next;
+  wire [ENTRIES-1:0] sent_next;
+  wire [STREAMS*16-1:0] head_decode;
 
   genvar slot;
   generate
     for (slot = 0; slot < STREAMS; slot = slot + 1) begin : g_head
-      wire [3:0] head_position = head_seq_q[slot*5 +: 4];
-      assign head_state[slot*3 +: 3] = state_q[(slot*16 + head_position)*3 +: 3];
-      assign head_line[slot*8 +: 8] = line_q[(slot*16 + head_position)*8 +: 8];
-      assign head_sent[slot] = head_state[slot*3 +: 3] == SENT;
+      wire [15:0] here = head_decode[slot*16 +: 16];
+      wire [15:0] after = {here[14:0], here[15]};
+      wire [15:0] filled = filled_next[slot*16 +: 16];
+      wire [15:0] sent = sent_next[slot*16 +: 16];
+      reg  [1:0]  bank_here;
+      reg  [1:0]  bank_after;
+      integer     position;
+
+      always @(*) begin
+        bank_here = 2'd0;
+        bank_after = 2'd0;
+        for (position = 0; position < 16; position = position + 1) begin
+          if (here[position])
+            bank_here = bank_here | line_q[(slot*16 + position)*8 + 6 +: 2];
+          if (after[position])
+            bank_after = bank_after | line_q[(slot*16 + position)*8 + 6 +: 2];
+        end
+      end
+
+      always @(posedge clk) begin
+        if (rst) begin
+          head_filled[slot] <= 1'b0;
+          head_sent[slot] <= 1'b0;
+        end
+        else if (pass[slot]) begin
+          head_filled[slot] <= |(after & filled);
+          head_sent[slot] <= |(after & sent);
+        end
+        else begin
+          head_filled[slot] <= |(here & filled);
+          head_sent[slot] <= |(here & sent);
+        end
+      end
+
+      always @(posedge clk) begin
+        head_bank[slot*2 +: 2] <= pass[slot] ? bank_after : bank_here;
+      end
+
+      assign head_decode[slot*16 +: 16] = 16'd1 << head_seq_q[slot*5 +: 4];
+      assign head_line[slot*8 +: 8] = line_q[(slot*16 + head_seq_q[slot*5 +: 4])*8 +: 8];
       assign ended[slot] = live_q[slot] & ~lines_waiting[slot] & (next_seq_q[slot*5 +: 5] == head_seq_q[slot*5 +: 5]);
     end
   endgenerate
@@ -208,14 +246,12 @@ module desc_table #(
 
   // per-slot updates
   wire [STREAMS*16-1:0] next_decode;
-  wire [STREAMS*16-1:0] head_decode;
   wire [15:0]           early_decode = 16'd1 << early_position;
   wire [15:0]           lookup_decode = 16'd1 << lookup_position;
 
   generate
     for (slot = 0; slot < STREAMS; slot = slot + 1) begin : g_slot
       assign next_decode[slot*16 +: 16] = 16'd1 << next_seq_q[slot*5 +: 4];
-      assign head_decode[slot*16 +: 16] = 16'd1 << head_seq_q[slot*5 +: 4];
 
       wire [7:0] stride_low = neg_q[slot] ? (8'd0 - {1'b0, mag_q[slot*7 +: 7]}) : {1'b0, mag_q[slot*7 +: 7]};
       wire       chosen = choose_take & choose_slot[slot];
@@ -260,8 +296,8 @@ module desc_table #(
           left_q[slot*16 +: 16] <= install_length;
         end
         else begin
-          if (commit_take && commit_slot[slot])
-            next_addr_q[slot*46 +: 46] <= commit_addr;
+          if (writeback_slot[slot])
+            next_addr_q[slot*46 +: 46] <= writeback_addr;
           if (chosen) begin
             addr_low_q[slot*8 +: 8] <= addr_low_q[slot*8 +: 8] + stride_low;
             left_q[slot*16 +: 16] <= left_q[slot*16 +: 16] - 16'd1;
@@ -289,15 +325,23 @@ module desc_table #(
       wire       choose_write = choose_take & choose_slot[SLOT] & next_decode[entry];
       wire       pass_write = pass[SLOT] & head_decode[entry];
       wire       early_write = early_take & early_slot[SLOT] & early_decode[POSITION];
-      wire       lookup_write = (lookup_promote | lookup_queue) & lookup_slot[SLOT] & lookup_decode[POSITION];
+      wire       lookup_here = lookup_found & lookup_slot[SLOT] & lookup_decode[POSITION];
       wire       fill_write = fill_hit[entry] & fill_generation_ok;
       reg  [2:0] state_next;
 
       assign fill_hit[entry] = fill_valid & waiting & (line_q[entry*8 +: 8] == fill_line);
       assign fill_hit_promoted[entry] = fill_hit[entry] & (state == PROMOTED);
-      assign entry_fill[entry] = fill_write;
 
-      // a promoted return leaves by the bypass when a credit is free, else it queues
+      // The lookup acts on the state that this cycle's fill leaves; the same
+      // decision is taken in dmd_match for the answer and the counts. A
+      // promoted return leaves by the bypass when a credit is free, else it queues.
+      wire lookup_promote = lookup_here & promote_room & (state == PENDING) & ~fill_write;
+      wire lookup_queue = lookup_here & queue_room & (((state == PENDING) & fill_write) | (state == FILLED));
+
+      // next state, short of a pass, for the head flags
+      assign filled_next[entry] = ~lookup_queue & ((state == FILLED) | ((state == PENDING) & fill_write));
+      assign sent_next[entry] = early_write | (state == SENT) | ((state == PROMOTED) & fill_write & fill_bypass);
+
       always @(*) begin
         if (choose_write)
           state_next = PENDING;
@@ -305,8 +349,10 @@ module desc_table #(
           state_next = EMPTY;
         else if (early_write)
           state_next = SENT;
-        else if (lookup_write)
-          state_next = lookup_promote ? PROMOTED : QUEUED;
+        else if (lookup_promote)
+          state_next = PROMOTED;
+        else if (lookup_queue)
+          state_next = QUEUED;
         else if (fill_write && state == PENDING)
           state_next = FILLED;
         else if (fill_write)
@@ -333,20 +379,6 @@ module desc_table #(
 
   assign fill_accept = fill_generation_ok & (|fill_hit);
   assign fill_promoted = fill_generation_ok & (|fill_hit_promoted);
-
-  // slot and sequence number of the filled line
-  integer fill_index;
-
-  always @(*) begin
-    fill_slot = 5'd0;
-    fill_sequence = 5'd0;
-    for (fill_index = 0; fill_index < ENTRIES; fill_index = fill_index + 1) begin
-      if (fill_hit[fill_index]) begin
-        fill_slot = fill_slot | fill_index[8:4];
-        fill_sequence = fill_sequence | {lap_q[fill_index], fill_index[3:0]};
-      end
-    end
-  end
 
   // views
   assign live = live_q;

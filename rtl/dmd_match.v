@@ -1,8 +1,8 @@
 // Demand lookup against every live slot. A slot holds line next - m for
-// m = 0 to 16 strides behind its next committed request, so the first stage
-// takes the 46-bit difference from that address (sign-folded by the stride),
-// and the second finds m from the low four bits of the quotient by the inverse
-// of the stride's odd part, then checks m strides against the difference. The
+// m = 0 to 16 strides behind its next written-back request, so the first stage
+// takes the 46-bit difference from that address (sign-folded by the stride)
+// and m modulo 16 from the low bits of the quotient, by the inverse of the
+// stride's odd part; the second checks m strides against the difference. The
 // third stage compares the sequence number with the window as it stands and
 // picks the lowest slot; the fourth reads the line's state after this cycle's
 // fill and release and decides the answer and the action.
@@ -21,6 +21,7 @@ module dmd_match #(
   input  wire [STREAMS*46-1:0]   next_addr,
   input  wire [STREAMS*5-1:0]    next_sequence,
   input  wire [STREAMS-1:0]      commit_pending,
+  input  wire [STREAMS-1:0]      writeback_pending,
   input  wire [STREAMS*5-1:0]    head_sequence,
   input  wire [STREAMS-1:0]      stride_neg,
   input  wire [STREAMS*7-1:0]    stride_mag,
@@ -32,12 +33,15 @@ module dmd_match #(
   input  wire [STREAMS*128-1:0]  entry_line,
 
   // same-cycle fill and in-order release
-  input  wire [STREAMS*16-1:0]   entry_fill,
+  input  wire                    fill_valid,
+  input  wire [7:0]              fill_line,
+  input  wire                    fill_generation_ok,
   input  wire [STREAMS-1:0]      order_slot,
   input  wire                    promote_room,
   input  wire                    queue_room,
 
   // action on the line
+  output wire                    lookup_found,
   output wire                    lookup_promote,
   output wire                    lookup_queue,
   output wire [STREAMS-1:0]      lookup_slot,
@@ -62,6 +66,8 @@ module dmd_match #(
   reg [STREAMS-1:0]     difference_near;
   reg [STREAMS*11-1:0]  difference_low;
   reg [STREAMS*5-1:0]   difference_base;
+  reg [STREAMS-1:0]     difference_zero;
+  reg [STREAMS*4-1:0]   difference_steps;
 
   // quotient stage registers
   reg                   quotient_valid;
@@ -77,19 +83,38 @@ module dmd_match #(
   reg [7:0]             target_line;
 
   wire [STREAMS-1:0]    window_hit;
+  wire [45:0]           lookup_inverse = ~lookup_addr;
+  wire [45:11]          lookup_high_more = lookup_addr[45:11] + 35'd1;
+  wire [45:11]          lookup_high_less = lookup_addr[45:11] - 35'd1;
   wire [STREAMS-1:0]    window_pick;
 
   genvar slot;
   generate
     for (slot = 0; slot < STREAMS; slot = slot + 1) begin : g_slot
-      // difference from the next committed line, folded to a positive distance
-      wire [45:0] fold = {46{stride_neg[slot]}};
-      wire [45:0] distance = (next_addr[slot*46 +: 46] ^ fold) - (lookup_addr ^ fold);
+      // Distance back from the next written-back line: next - lookup for a
+      // positive stride, lookup - next = ~(next + ~lookup) for a negative one.
+      // Only the low 11 bits are added; the high bits of the sum are zero (all
+      // ones for a negative stride) exactly when the high address bits are
+      // equal or one apart, by the carry out of the low bits.
+      wire        neg = stride_neg[slot];
+      wire [45:0] next = next_addr[slot*46 +: 46];
+      wire [11:0] low_sum = {1'b0, next[10:0]} + {1'b0, lookup_inverse[10:0]} + {11'd0, ~neg};
+      wire [10:0] distance_low = low_sum[10:0] ^ {11{neg}};
+      wire        high_equal = next[45:11] == lookup_addr[45:11];
+      wire        high_apart = next[45:11] == (neg ? lookup_high_less : lookup_high_more);
+      wire        distance_near = (low_sum[11] ^ neg) ? high_equal : high_apart;
+
+      // low four bits of the stride count, from the inverse of the odd part
+      wire [2:0]  exponent = stride_exp[slot*3 +: 3];
+      wire [3:0]  quotient_low = distance_low[{1'b0, exponent} +: 4];
+      wire [3:0]  steps_low = quotient_low * stride_inv[slot*4 +: 4];
 
       always @(posedge clk) begin
-        difference_low[slot*11 +: 11] <= distance[10:0];
-        difference_near[slot] <= ~|distance[45:11];
-        difference_base[slot*5 +: 5] <= next_sequence[slot*5 +: 5] - {4'd0, commit_pending[slot]};
+        difference_low[slot*11 +: 11] <= distance_low;
+        difference_near[slot] <= distance_near;
+        difference_zero[slot] <= distance_low == 11'd0;
+        difference_steps[slot*4 +: 4] <= steps_low;
+        difference_base[slot*5 +: 5] <= next_sequence[slot*5 +: 5] - {4'd0, commit_pending[slot]} - {4'd0, writeback_pending[slot]};
       end
 
       always @(posedge clk) begin
@@ -99,12 +124,10 @@ module dmd_match #(
           difference_candidate[slot] <= lookup_valid & live[slot];
       end
 
-      // strides back from the next line: m = 0 to 16
+      // strides back from the next line, m = 0 to 16, checked in full
       wire [10:0] low = difference_low[slot*11 +: 11];
-      wire [2:0]  exponent = stride_exp[slot*3 +: 3];
-      wire [3:0]  quotient_low = low[{1'b0, exponent} +: 4];
-      wire [3:0]  steps_low = quotient_low * stride_inv[slot*4 +: 4];
-      wire [4:0]  steps = (low == 11'd0) ? 5'd0 : ((steps_low == 4'd0) ? 5'd16 : {1'b0, steps_low});
+      wire [3:0]  steps_mod = difference_steps[slot*4 +: 4];
+      wire [4:0]  steps = difference_zero[slot] ? 5'd0 : ((steps_mod == 4'd0) ? 5'd16 : {1'b0, steps_mod});
       wire [11:0] span = steps * stride_mag[slot*7 +: 7];
       wire        exact = difference_near[slot] & (span == {1'b0, low});
 
@@ -185,7 +208,7 @@ module dmd_match #(
   // line-state stage: after this cycle's fill and release
   wire [31:0] target_entry = {23'd0, target_index, target_sequence[3:0]};
   wire [2:0] current = entry_state[target_entry*3 +: 3];
-  wire       filled_now = entry_fill[target_entry +: 1];
+  wire       filled_now = fill_valid & (fill_line == target_line) & fill_generation_ok;
   wire       head = target_sequence[3:0] == head_sequence[target_index*5 +: 4];
   wire       released_now = (|(order_slot & target_slot)) & head;
   wire       found = target_valid & target_found;
@@ -194,6 +217,7 @@ module dmd_match #(
   wire promote_case = (current == PENDING) & ~filled_now;
   wire quiet_hit = (current == PROMOTED) | (current == QUEUED) | ((current == FILLED) & released_now);
 
+  assign lookup_found = found;
   assign lookup_promote = found & promote_case & promote_room;
   assign lookup_queue = found & queue_case & queue_room;
   assign lookup_slot = target_slot;

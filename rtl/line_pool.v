@@ -1,14 +1,15 @@
 // Pool of 256 stream-buffer lines in four banks of 64. Each line has a free
 // bit, a 6-bit generation that counts its allocations, and the poison bit of
-// its return. Allocation takes the lowest free line of the next bank in
-// rotation that has one, so a stream's lines spread over the banks.
+// its return. The next line to allocate is found a cycle ahead, from the banks
+// in rotation, so a stream's lines spread over the banks. A return's
+// generation is checked in the cycle before its fill.
 module line_pool (
   input  wire       clk,
   input  wire       rst,
 
   // allocation
-  output wire       alloc_ready,
-  output wire [7:0] alloc_line,
+  output reg        alloc_ready,
+  output reg  [7:0] alloc_line,
   output wire [5:0] alloc_generation,
   input  wire       alloc_take,
 
@@ -18,34 +19,42 @@ module line_pool (
   input  wire       skip_free,
   input  wire [7:0] skip_line,
 
-  // return check and poison
+  // return in its check cycle
+  input  wire [7:0] return_line,
+  input  wire [5:0] return_generation,
+  input  wire       return_poison,
+
+  // return in its fill cycle
+  output reg        fill_generation_ok,
+  output reg        fill_poison,
   input  wire [7:0] fill_line,
-  input  wire [5:0] fill_generation,
-  output wire       fill_generation_ok,
   input  wire       fill_accept,
-  input  wire       fill_poison,
 
   // poison of the released line
   input  wire [7:0] release_line,
   output wire       release_poison
 );
 
-  reg [255:0] free_q;
-  reg [255:0] poison_q;
+  reg [255:0]  free_q;
+  reg [255:0]  poison_q;
   reg [1535:0] generation_q;
-  reg [1:0]   bank_turn;
 
-  // bank choice, rotated to start at bank_turn
+  // Next offer: the lowest free line of the next bank after the offered
+  // line's bank that has one. The offered bank itself is left out, so an
+  // offer that is not taken cannot be made twice; with only that bank free,
+  // no line is offered for a cycle.
+  wire [3:0] excluded = {3'd0, alloc_ready} << alloc_line[7:6];
+  wire [1:0] bank_turn = alloc_line[7:6] + 2'd1;
   wire [3:0] bank_has_free;
   reg  [3:0] bank_rotated;
   wire [3:0] bank_rotated_pick;
-  wire [1:0] bank;
+  reg  [1:0] bank_offset;
   integer    rotate;
 
-  assign bank_has_free[0] = |free_q[63:0];
-  assign bank_has_free[1] = |free_q[127:64];
-  assign bank_has_free[2] = |free_q[191:128];
-  assign bank_has_free[3] = |free_q[255:192];
+  assign bank_has_free[0] = |free_q[63:0] & ~excluded[0];
+  assign bank_has_free[1] = |free_q[127:64] & ~excluded[1];
+  assign bank_has_free[2] = |free_q[191:128] & ~excluded[2];
+  assign bank_has_free[3] = |free_q[255:192] & ~excluded[3];
 
   always @(*) begin
     for (rotate = 0; rotate < 4; rotate = rotate + 1)
@@ -57,8 +66,6 @@ module line_pool (
     .grant   (bank_rotated_pick)
   );
 
-  reg [1:0] bank_offset;
-
   always @(*) begin
     bank_offset = 2'd0;
     for (rotate = 0; rotate < 4; rotate = rotate + 1) begin
@@ -67,7 +74,7 @@ module line_pool (
     end
   end
 
-  assign bank = bank_turn + bank_offset;
+  wire [1:0] bank = bank_turn + bank_offset;
 
   // lowest free line per bank
   wire [255:0] line_pick;
@@ -100,15 +107,45 @@ module line_pool (
     end
   end
 
-  assign alloc_ready = |bank_has_free;
-  assign alloc_line = {bank, bank_line[bank*6 +: 6]};
-  assign alloc_generation = bank_generation[bank*6 +: 6] + 6'd1;
+  // A line offered but not taken stays free and comes round again later.
+  reg [5:0] alloc_last;
 
   always @(posedge clk) begin
-    if (rst)
-      bank_turn <= 2'd0;
-    else if (alloc_take)
-      bank_turn <= bank + 2'd1;
+    if (rst) begin
+      alloc_ready <= 1'b0;
+      alloc_line <= 8'd0;
+      alloc_last <= 6'd0;
+    end
+    else begin
+      alloc_ready <= |bank_has_free;
+      alloc_line <= {bank, bank_line[bank*6 +: 6]};
+      alloc_last <= bank_generation[bank*6 +: 6];
+    end
+  end
+
+  assign alloc_generation = alloc_last + 6'd1;
+
+  // Passed lines go back to the pool one cycle late, which only delays
+  // their reuse.
+  reg       order_free_q;
+  reg [7:0] order_line_q;
+  reg       skip_free_q;
+  reg [7:0] skip_line_q;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      order_free_q <= 1'b0;
+      skip_free_q <= 1'b0;
+    end
+    else begin
+      order_free_q <= order_free;
+      skip_free_q <= skip_free;
+    end
+  end
+
+  always @(posedge clk) begin
+    order_line_q <= order_line;
+    skip_line_q <= skip_line;
   end
 
   // per-line state
@@ -116,7 +153,7 @@ module line_pool (
   generate
     for (line = 0; line < 256; line = line + 1) begin : g_line
       wire allocated = alloc_take & (alloc_line == line);
-      wire passed = (order_free & (order_line == line)) | (skip_free & (skip_line == line));
+      wire passed = (order_free_q & (order_line_q == line)) | (skip_free_q & (skip_line_q == line));
 
       always @(posedge clk) begin
         if (rst) begin
@@ -143,7 +180,13 @@ module line_pool (
     end
   endgenerate
 
-  assign fill_generation_ok = generation_q[fill_line*6 +: 6] == fill_generation;
+  // A line that is free now cannot be allocated again before the fill cycle,
+  // so its generation cannot change in between.
+  always @(posedge clk) begin
+    fill_generation_ok <= ~free_q[return_line] & (generation_q[return_line*6 +: 6] == return_generation);
+    fill_poison <= return_poison;
+  end
+
   assign release_poison = poison_q[release_line];
 
 endmodule

@@ -3,7 +3,8 @@
 // line's channel; the channel with the most credits among those offered wins,
 // a slot on it is picked in round-robin order, and a pool line is allocated.
 // In the commit cycle the slot's next address is read, sent, and advanced by
-// the stride.
+// the stride; the advanced address is written back one cycle later, and a
+// commit of the same slot in between takes it from the write-back register.
 module req_gen #(
   parameter STREAMS = 28
 ) (
@@ -32,10 +33,10 @@ module req_gen #(
   output wire                    choose_take,
   output wire [STREAMS-1:0]      choose_slot,
 
-  // commit
+  // commit and write-back
   output reg  [STREAMS-1:0]      commit_pending,
-  output wire                    commit_take,
-  output wire [45:0]             commit_addr,
+  output reg  [STREAMS-1:0]      writeback_pending,
+  output reg  [45:0]             writeback_addr,
 
   // slice outputs
   output reg                     req_valid,
@@ -154,25 +155,38 @@ module req_gen #(
     commit_generation <= alloc_generation;
   end
 
-  reg [45:0] commit_base;
+  reg [45:0] stored_base;
   reg        commit_neg;
   reg [6:0]  commit_mag;
 
   always @(*) begin
-    commit_base = 46'd0;
+    stored_base = 46'd0;
     commit_neg = 1'b0;
     commit_mag = 7'd0;
     for (scan = 0; scan < STREAMS; scan = scan + 1) begin
       if (commit_pending[scan]) begin
-        commit_base = commit_base | next_addr[scan*46 +: 46];
+        stored_base = stored_base | next_addr[scan*46 +: 46];
         commit_neg = commit_neg | stride_neg[scan];
         commit_mag = commit_mag | stride_mag[scan*7 +: 7];
       end
     end
   end
 
-  assign commit_take = |commit_pending;
-  assign commit_addr = commit_neg ? (commit_base - {39'd0, commit_mag}) : (commit_base + {39'd0, commit_mag});
+  wire        commit_take = |commit_pending;
+  wire        forward = |(commit_pending & writeback_pending);
+  wire [45:0] commit_base = forward ? writeback_addr : stored_base;
+  wire [7:0]  commit_stride = commit_neg ? (8'd0 - {1'b0, commit_mag}) : {1'b0, commit_mag};
+
+  always @(posedge clk) begin
+    if (rst)
+      writeback_pending <= {STREAMS{1'b0}};
+    else
+      writeback_pending <= commit_pending;
+  end
+
+  always @(posedge clk) begin
+    writeback_addr <= commit_base + {{38{commit_neg}}, commit_stride};
+  end
 
   always @(posedge clk) begin
     if (rst)

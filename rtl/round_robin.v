@@ -7,18 +7,9 @@ module round_robin #(
   output wire [WIDTH-1:0] grant
 );
 
-  reg     [WIDTH-1:0] above;
-  reg                 passed;
-  integer             bit_index;
-
-  // positions after the previous grant
-  always @(*) begin
-    passed = 1'b0;
-    for (bit_index = 0; bit_index < WIDTH; bit_index = bit_index + 1) begin
-      above[bit_index] = passed;
-      passed = passed | previous[bit_index];
-    end
-  end
+  // positions after the previous grant: all bits above its one
+  wire [WIDTH:0]   through = {previous, 1'b0} - {{WIDTH{1'b0}}, 1'b1};
+  wire [WIDTH-1:0] above = ~through[WIDTH-1:0];
 
   wire [WIDTH-1:0] upper_request = request & above;
   wire [WIDTH-1:0] upper_grant;

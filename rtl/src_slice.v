@@ -132,21 +132,26 @@ module src_slice #(
   wire [STREAMS-1:0]     install_slot;
   wire                   choose_take;
   wire [STREAMS-1:0]     choose_slot;
-  wire                   commit_take;
   wire [STREAMS-1:0]     commit_pending;
-  wire [45:0]            commit_addr;
+  wire [STREAMS-1:0]     writeback_pending;
+  wire [45:0]            writeback_addr;
   wire                   fill_generation_ok;
-  wire                   bypass_credit;
+  wire                   bypass_reserved;
+  wire                   fill_valid;
+  wire [7:0]             fill_line;
+  wire [1:0]             fill_bank;
+  wire [511:0]           fill_data;
+  wire                   fill_poison;
   wire                   fill_accept;
   wire                   fill_promoted;
-  wire [4:0]             fill_slot;
-  wire [4:0]             fill_sequence;
-  wire [STREAMS*16-1:0]  entry_fill;
+  wire                   lookup_found;
   wire                   early_take;
   wire [STREAMS-1:0]     early_slot;
   wire [3:0]             early_position;
   wire [STREAMS-1:0]     order_slot;
   wire                   lookup_promote;
+  wire                   promote_room;
+  wire                   queue_room;
   wire                   lookup_queue;
   wire [STREAMS-1:0]     lookup_slot;
   wire [4:0]             lookup_slot_index;
@@ -165,7 +170,8 @@ module src_slice #(
   wire [STREAMS*8-1:0]   addr_low;
   wire [STREAMS-1:0]     lines_waiting;
   wire [STREAMS-1:0]     room;
-  wire [STREAMS*3-1:0]   head_state;
+  wire [STREAMS-1:0]     head_filled;
+  wire [STREAMS*2-1:0]   head_bank;
   wire [STREAMS*8-1:0]   head_line;
   wire [STREAMS*48-1:0]  entry_state;
   wire [STREAMS*16-1:0]  entry_lap;
@@ -186,26 +192,23 @@ module src_slice #(
     .choose_take        (choose_take),
     .choose_slot        (choose_slot),
     .choose_line        (alloc_line),
-    .commit_take        (commit_take),
-    .commit_slot        (commit_pending),
-    .commit_addr        (commit_addr),
-    .fill_valid         (ret_valid_q),
-    .fill_line          (ret_tag_q[13:6]),
+    .writeback_slot     (writeback_pending),
+    .writeback_addr     (writeback_addr),
+    .fill_valid         (fill_valid),
+    .fill_line          (fill_line),
     .fill_generation_ok (fill_generation_ok),
-    .fill_bypass        (bypass_credit),
+    .fill_bypass        (bypass_reserved),
     .fill_accept        (fill_accept),
     .fill_promoted      (fill_promoted),
-    .fill_slot          (fill_slot),
-    .fill_sequence      (fill_sequence),
-    .entry_fill         (entry_fill),
     .early_take         (early_take),
     .early_slot         (early_slot),
     .early_position     (early_position),
     .order_slot         (order_slot),
-    .lookup_promote     (lookup_promote),
-    .lookup_queue       (lookup_queue),
+    .lookup_found       (lookup_found),
     .lookup_slot        (lookup_slot),
     .lookup_position    (lookup_sequence[3:0]),
+    .promote_room       (promote_room),
+    .queue_room         (queue_room),
     .skip_take          (skip_take),
     .skip_line          (skip_line),
     .live               (live),
@@ -219,7 +222,8 @@ module src_slice #(
     .addr_low           (addr_low),
     .lines_waiting      (lines_waiting),
     .room               (room),
-    .head_state         (head_state),
+    .head_filled        (head_filled),
+    .head_bank          (head_bank),
     .head_line          (head_line),
     .entry_state        (entry_state),
     .entry_lap          (entry_lap),
@@ -227,8 +231,6 @@ module src_slice #(
   );
 
   // demand match
-  wire promote_room;
-  wire queue_room;
 
   dmd_match #(.STREAMS(STREAMS)) u_dmd_match (
     .clk               (clk),
@@ -239,6 +241,7 @@ module src_slice #(
     .next_addr         (next_addr),
     .next_sequence     (next_sequence),
     .commit_pending    (commit_pending),
+    .writeback_pending (writeback_pending),
     .head_sequence     (head_sequence),
     .stride_neg        (stride_neg),
     .stride_mag        (stride_mag),
@@ -248,10 +251,13 @@ module src_slice #(
     .entry_state       (entry_state),
     .entry_lap         (entry_lap),
     .entry_line        (entry_line),
-    .entry_fill        (entry_fill),
+    .fill_valid        (fill_valid),
+    .fill_line         (fill_line),
+    .fill_generation_ok (fill_generation_ok),
     .order_slot        (order_slot),
     .promote_room      (promote_room),
     .queue_room        (queue_room),
+    .lookup_found      (lookup_found),
     .lookup_promote    (lookup_promote),
     .lookup_queue      (lookup_queue),
     .lookup_slot       (lookup_slot),
@@ -263,9 +269,6 @@ module src_slice #(
   );
 
   // release arbiter
-  wire         write_enable;
-  wire [1:0]   write_bank;
-  wire [511:0] write_data;
   wire         order_free;
   wire [7:0]   order_line;
   wire         read_enable;
@@ -274,30 +277,33 @@ module src_slice #(
   wire         release_valid;
   wire         release_bypass;
   wire         release_dmd;
-  wire [4:0]   release_slot;
-  wire [4:0]   release_sequence;
+  wire [STREAMS-1:0] release_slot;
+  wire [4:0]   release_steps;
   wire [7:0]   release_line;
   wire         release_poison;
 
   release_arb #(.STREAMS(STREAMS)) u_release_arb (
     .clk              (clk),
     .rst              (rst),
-    .head_state       (head_state),
+    .head_filled      (head_filled),
+    .head_bank        (head_bank),
     .head_line        (head_line),
     .head_sequence    (head_sequence),
-    .write_enable     (write_enable),
-    .write_bank       (write_bank),
+    .next_sequence    (next_sequence),
+    .commit_pending   (commit_pending),
+    .return_valid     (ret_valid_q),
+    .return_line      (ret_tag_q[13:6]),
+    .fill_valid       (fill_valid),
+    .fill_line        (fill_line),
+    .fill_bank        (fill_bank),
     .fill_promoted    (fill_promoted),
-    .fill_line        (ret_tag_q[13:6]),
-    .fill_slot        (fill_slot),
-    .fill_sequence    (fill_sequence),
     .lookup_promote   (lookup_promote),
     .lookup_queue     (lookup_queue),
     .lookup_slot      (lookup_slot_index),
     .lookup_sequence  (lookup_sequence),
     .lookup_line      (lookup_line),
     .credit_return    (rel_credit_q),
-    .bypass_credit    (bypass_credit),
+    .bypass_reserved  (bypass_reserved),
     .promote_room     (promote_room),
     .queue_room       (queue_room),
     .early_take       (early_take),
@@ -312,7 +318,7 @@ module src_slice #(
     .release_bypass   (release_bypass),
     .release_dmd      (release_dmd),
     .release_slot     (release_slot),
-    .release_sequence (release_sequence),
+    .release_steps    (release_steps),
     .release_line     (release_line)
   );
 
@@ -328,11 +334,13 @@ module src_slice #(
     .order_line         (order_line),
     .skip_free          (skip_take),
     .skip_line          (skip_line),
-    .fill_line          (ret_tag_q[13:6]),
-    .fill_generation    (ret_tag_q[5:0]),
+    .return_line        (ret_tag_q[13:6]),
+    .return_generation  (ret_tag_q[5:0]),
+    .return_poison      (ret_poison_q),
     .fill_generation_ok (fill_generation_ok),
+    .fill_poison        (fill_poison),
+    .fill_line          (fill_line),
     .fill_accept        (fill_accept),
-    .fill_poison        (ret_poison_q),
     .release_line       (release_line),
     .release_poison     (release_poison)
   );
@@ -341,12 +349,14 @@ module src_slice #(
   stream_buf u_stream_buf (
     .clk          (clk),
     .rst          (rst),
+    .return_valid (ret_valid_q),
+    .return_line  (ret_tag_q[13:6]),
+    .return_data  (ret_data_q),
+    .fill_valid   (fill_valid),
+    .fill_line    (fill_line),
+    .fill_bank    (fill_bank),
+    .fill_data    (fill_data),
     .fill_accept  (fill_accept),
-    .fill_line    (ret_tag_q[13:6]),
-    .fill_data    (ret_data_q),
-    .write_enable (write_enable),
-    .write_bank   (write_bank),
-    .write_data   (write_data),
     .read_enable  (read_enable),
     .read_line    (read_line),
     .read_data    (read_data)
@@ -360,13 +370,13 @@ module src_slice #(
     .release_bypass   (release_bypass),
     .release_dmd      (release_dmd),
     .release_slot     (release_slot),
-    .release_sequence (release_sequence),
+    .release_steps    (release_steps),
     .release_poison   (release_poison),
+    .fill_promoted    (fill_promoted),
+    .fill_poison      (fill_poison),
+    .fill_data        (fill_data),
     .read_data        (read_data),
-    .write_data       (write_data),
     .next_addr        (next_addr),
-    .next_sequence    (next_sequence),
-    .commit_pending   (commit_pending),
     .stride_neg       (stride_neg),
     .stride_mag       (stride_mag),
     .rel_valid        (rel_valid),
@@ -397,8 +407,8 @@ module src_slice #(
     .choose_take      (choose_take),
     .choose_slot      (choose_slot),
     .commit_pending   (commit_pending),
-    .commit_take      (commit_take),
-    .commit_addr      (commit_addr),
+    .writeback_pending (writeback_pending),
+    .writeback_addr   (writeback_addr),
     .req_valid        (req_valid),
     .req_chan         (req_chan),
     .req_addr         (req_addr),
@@ -411,7 +421,7 @@ module src_slice #(
   slice_status #(.STREAMS(STREAMS)) u_slice_status (
     .clk          (clk),
     .rst          (rst),
-    .return_valid (ret_valid_q),
+    .return_valid (fill_valid),
     .fill_accept  (fill_accept),
     .released     (rel_valid),
     .answer_hit   (dmd_rsp_hit),

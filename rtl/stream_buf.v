@@ -1,20 +1,23 @@
 // Stream buffer: four banks of 64 lines, each bank a pair of 64 x 256 SRAMs
-// holding the low and high halves of a line. An accepted return is written
-// one cycle after its state check, from the write register that the bypass
-// also reads. The release arbiter never reads the bank that is being written.
+// holding the low and high halves of a line. A return is held for one cycle
+// while its generation is checked, and is written in its fill cycle only if
+// it names a waiting line. The bypass reads the same register. The release
+// arbiter never reads the bank of the line in the register.
 module stream_buf (
   input  wire         clk,
   input  wire         rst,
 
-  // accepted return, written in the next cycle
-  input  wire         fill_accept,
-  input  wire [7:0]   fill_line,
-  input  wire [511:0] fill_data,
+  // return in its check cycle
+  input  wire         return_valid,
+  input  wire [7:0]   return_line,
+  input  wire [511:0] return_data,
 
-  // write register
-  output reg          write_enable,
-  output wire [1:0]   write_bank,
-  output reg  [511:0] write_data,
+  // return in its fill cycle, with a copy of its bank for the arbiter
+  output reg          fill_valid,
+  output reg  [7:0]   fill_line,
+  output reg  [1:0]   fill_bank,
+  output reg  [511:0] fill_data,
+  input  wire         fill_accept,
 
   // read in this cycle, data in the next
   input  wire         read_enable,
@@ -22,40 +25,38 @@ module stream_buf (
   output wire [511:0] read_data
 );
 
-  reg [7:0] write_line;
   reg [1:0] read_bank;
 
   always @(posedge clk) begin
     if (rst)
-      write_enable <= 1'b0;
+      fill_valid <= 1'b0;
     else
-      write_enable <= fill_accept;
+      fill_valid <= return_valid;
   end
 
   always @(posedge clk) begin
-    write_line <= fill_line;
-    write_data <= fill_data;
+    fill_line <= return_line;
+    fill_bank <= return_line[7:6];
+    fill_data <= return_data;
     read_bank <= read_line[7:6];
   end
-
-  assign write_bank = write_line[7:6];
 
   wire [2047:0] bank_data;
 
   genvar bank;
   generate
     for (bank = 0; bank < 4; bank = bank + 1) begin : g_bank
-      wire       write_here = write_enable & (write_bank == bank);
+      wire       write_here = fill_accept & (fill_line[7:6] == bank);
       wire       read_here = read_enable & (read_line[7:6] == bank);
       wire       enable = write_here | read_here;
-      wire [5:0] addr = write_here ? write_line[5:0] : read_line[5:0];
+      wire [5:0] addr = write_here ? fill_line[5:0] : read_line[5:0];
 
       sram_64x256 u_low (
         .clk   (clk),
         .ce    (enable),
         .we    (write_here),
         .addr  (addr),
-        .wdata (write_data[255:0]),
+        .wdata (fill_data[255:0]),
         .rdata (bank_data[bank*512 +: 256])
       );
 
@@ -64,7 +65,7 @@ module stream_buf (
         .ce    (enable),
         .we    (write_here),
         .addr  (addr),
-        .wdata (write_data[511:256]),
+        .wdata (fill_data[511:256]),
         .rdata (bank_data[bank*512 + 256 +: 256])
       );
     end
