@@ -1,4 +1,5 @@
 include tools/tools.mk
+include model/model.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
