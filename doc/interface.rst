@@ -30,6 +30,11 @@ for a new install.
 
 Every line that leaves carries the data and poison bit of its own return.
 
+The data outputs (``meshP_addr``, ``meshP_data``, ``meshP_poison``,
+``meshP_dmd``, ``reqC_addr``, ``reqC_tag`` and ``dmd_rsp_id``) are not reset.
+They mean something only while their valid is high, and can be unknown after
+power-up.
+
 Ports
 -----
 
@@ -48,9 +53,12 @@ Port               Dir   Width   Meaning
 
 ``ins_ready`` is registered. It is high only when some slice has a free slot
 that no earlier install has claimed, when ``CONTROL.INS_ENABLE`` in the head
-is set, and when every slice is out of reset. The spine gives an install to the
-next slice, in rotation after the slice that took the previous one, that has a
-free slot.
+is set, and when every slice is out of reset. A slot is reserved for every
+cycle in which ``ins_ready`` is shown, so with a single free slot left
+``ins_ready`` is high at most every other cycle. The spine gives an install to
+the next slice, in rotation after the slice that took the previous one, that
+has a free slot. The rotation starts at slice 0 after a reset, and an illegal
+install does not move it.
 
 An install with a stride of 0 or outside -64 to 64, or with a length of 0, is
 taken and then dropped. It sets the sticky bit ``STATUS.INS_REJECT`` in the head
@@ -72,9 +80,9 @@ Port               Dir   Width   Meaning
 =================  ====  ======  ===================================================
 
 ``dmd_ready`` is high whenever every slice is out of reset, so the block takes
-a lookup every cycle. Each lookup gets exactly one answer, a fixed number of
-cycles after its transfer (``DMD_LATENCY``, at most 9), in the order of the
-lookups. There is no ready on the answer.
+a lookup every cycle. Each lookup gets exactly one answer, exactly 7 cycles
+after its transfer (a lookup taken in cycle t is answered in cycle t+7), in
+the order of the lookups. There is no ready on the answer.
 
 A lookup is compared with every line that a live stream holds. A stream holds
 its lines from the cycle in which it requests them until its release pointer
@@ -123,6 +131,11 @@ fixed hash of its address:
 The tag names the slice, the pool line and the line's generation, which counts
 the reallocations of that pool line modulo 64. At most one request with a
 given tag is outstanding.
+
+Each channel has a queue of 16 in the spine. Requests leave a queue in the
+order in which they reached it, and requests that reach it in the same cycle
+go in slice order 0, 1, 2, 3. A ``reqC_credit`` pulse can be used for a
+request two cycles later.
 
 Returns
 ~~~~~~~
@@ -201,9 +214,15 @@ value, and for a write stores the data word and passes it on. A station
 decrements the hop count of any command that it does not serve and whose
 done bit is 0. A command that comes back with done 0 named no station.
 
-Registers that count or report ``clk`` events are copied to the ring domain
-continuously, so a read returns a value at most about 10 ``ring_clk`` cycles
-old. Counters are 16 bits and wrap. Sticky bits clear only at a ``clk`` reset.
+Registers that count or report ``clk`` events (indices 2 to 7) are copied to
+the ring domain continuously, so a read returns a value at most about 10
+``ring_clk`` cycles old. During a ``clk`` reset they read the last values
+copied before it. After a ring reset they read 0 until the first copy
+arrives. Counters are 16 bits and wrap. Sticky bits clear only at a ``clk``
+reset.
+
+The crossings assume that the ``ring_clk`` period is more than three ``clk``
+periods, as it is at 5 ns against 952 ps.
 
 Head registers (hop 0):
 
@@ -310,4 +329,6 @@ Test
 In scan shift (``scan_mode`` = 1, ``scan_en`` = 1) every flop is on one of eight
 chains from ``scan_in[i]`` to ``scan_out[i]``, clocked by ``scan_clk``. The
 chains invert. In functional mode ``scan_mode`` and ``scan_en`` are 0 and
-``scan_clk`` may stop.
+``scan_clk`` may stop. ``scan_mode`` selects the clocks through plain
+multiplexers that are not glitch-free, so it may change only while the clocks
+are stopped.
