@@ -1,5 +1,6 @@
 include tools/tools.mk
 include model/model.mk
+.DEFAULT_GOAL := all
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
