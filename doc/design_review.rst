@@ -149,3 +149,25 @@ Second review
      - The SRAM write is enabled only when the return names a pending or
        promoted line of its generation.
      - ``poison`` (stray return to a filled line, data released afterwards)
+
+Protocol models
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - MC-1
+     - A lookup reaches the line-state stage in the cycle in which the release
+       pointer skips its line, already sent, and frees the pool line. The
+       lookup reads a free line, and no rule covered it (pipeline model).
+     - medium
+     - The lookup answers miss. The line has already left once, and the pool
+       line is freed once.
+     - Pipeline model (:doc:`models`); ``lookups`` (promote, bypass, then a
+       second lookup timed to the skip)
