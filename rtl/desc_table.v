@@ -2,7 +2,8 @@
 // next line to request and of its head, the address of the next line whose
 // request has been written back, the stride and the lines left to request. Its
 // window of 16 entries, indexed by the low four bits of a sequence number, holds
-// each line's pool index, state and bit 4 of its sequence number, so a lookup
+// each line's index in its pool bank (bank n mod 4), its state and bit 4 of its
+// sequence number, so a lookup
 // can tell line n from line n + 16. All line-state writes of a cycle land here:
 // request, pass, early release, lookup action and return fill, in that priority.
 module desc_table #(
@@ -22,7 +23,7 @@ module desc_table #(
   // request choice and address write-back
   input  wire                    choose_take,
   input  wire [STREAMS-1:0]      choose_slot,
-  input  wire [7:0]              choose_line,
+  input  wire [23:0]             choose_index,
   input  wire [STREAMS-1:0]      writeback_slot,
   input  wire [45:0]             writeback_addr,
 
@@ -64,13 +65,12 @@ module desc_table #(
   output wire [STREAMS-1:0]      lines_waiting,
   output wire [STREAMS-1:0]      room,
   output reg  [STREAMS-1:0]      head_filled,
-  output reg  [STREAMS*2-1:0]    head_bank,
   output wire [STREAMS*8-1:0]    head_line,
 
   // window views
   output wire [STREAMS*48-1:0]   entry_state,
   output wire [STREAMS*16-1:0]   entry_lap,
-  output wire [STREAMS*128-1:0]  entry_line
+  output wire [STREAMS*96-1:0]   entry_index
 );
 
   localparam ENTRIES = STREAMS * 16;
@@ -98,7 +98,7 @@ module desc_table #(
   // window registers
   reg [ENTRIES*3-1:0]  state_q;
   reg [ENTRIES-1:0]    lap_q;
-  reg [ENTRIES*8-1:0]  line_q;
+  reg [ENTRIES*6-1:0]  index_q;
 
   // stride decode for the install
   wire       install_neg = install_stride[7];
@@ -168,9 +168,11 @@ module desc_table #(
       slot_credit <= |uncredited;
   end
 
-  // Head flags and bank, registered from the next state of the head and the
-  // entry after it, so the release arbiter starts from flops. The bank may lag
-  // a write of the same cycle only while the head is not yet filled.
+  // Head flags, registered so that the release arbiter starts from flops.
+  // They follow the state registers of the head and the entry after it, so a
+  // line filled or sent early shows at the head one cycle late; only a lookup
+  // that queues a filled head line must clear the flag at once. The pool line
+  // of sequence number n is in bank n mod 4.
   reg  [STREAMS-1:0] head_sent;
   wire [STREAMS-1:0] skip_slot;
   wire [STREAMS-1:0] pass;
@@ -186,20 +188,7 @@ module desc_table #(
       wire [15:0] after = {here[14:0], here[15]};
       wire [15:0] filled = filled_next[slot*16 +: 16];
       wire [15:0] sent = sent_next[slot*16 +: 16];
-      reg  [1:0]  bank_here;
-      reg  [1:0]  bank_after;
-      integer     position;
-
-      always @(*) begin
-        bank_here = 2'd0;
-        bank_after = 2'd0;
-        for (position = 0; position < 16; position = position + 1) begin
-          if (here[position])
-            bank_here = bank_here | line_q[(slot*16 + position)*8 + 6 +: 2];
-          if (after[position])
-            bank_after = bank_after | line_q[(slot*16 + position)*8 + 6 +: 2];
-        end
-      end
+      wire [3:0]  head_position = head_seq_q[slot*5 +: 4];
 
       always @(posedge clk) begin
         if (rst) begin
@@ -216,12 +205,8 @@ module desc_table #(
         end
       end
 
-      always @(posedge clk) begin
-        head_bank[slot*2 +: 2] <= pass[slot] ? bank_after : bank_here;
-      end
-
-      assign head_decode[slot*16 +: 16] = 16'd1 << head_seq_q[slot*5 +: 4];
-      assign head_line[slot*8 +: 8] = line_q[(slot*16 + head_seq_q[slot*5 +: 4])*8 +: 8];
+      assign head_decode[slot*16 +: 16] = 16'd1 << head_position;
+      assign head_line[slot*8 +: 8] = {head_position[1:0], index_q[(slot*16 + head_position)*6 +: 6]};
       assign ended[slot] = live_q[slot] & ~lines_waiting[slot] & (next_seq_q[slot*5 +: 5] == head_seq_q[slot*5 +: 5]);
     end
   endgenerate
@@ -311,6 +296,7 @@ module desc_table #(
   endgenerate
 
   // window entries
+  wire [3:0]         fill_bank = 4'd1 << fill_line[7:6];
   wire [ENTRIES-1:0] fill_hit;
   wire [ENTRIES-1:0] fill_hit_promoted;
 
@@ -329,7 +315,7 @@ module desc_table #(
       wire       fill_write = fill_hit[entry] & fill_generation_ok;
       reg  [2:0] state_next;
 
-      assign fill_hit[entry] = fill_valid & waiting & (line_q[entry*8 +: 8] == fill_line);
+      assign fill_hit[entry] = fill_valid & waiting & fill_bank[POSITION % 4] & (index_q[entry*6 +: 6] == fill_line[5:0]);
       assign fill_hit_promoted[entry] = fill_hit[entry] & (state == PROMOTED);
 
       // The lookup acts on the state that this cycle's fill leaves; the same
@@ -338,9 +324,9 @@ module desc_table #(
       wire lookup_promote = lookup_here & promote_room & (state == PENDING) & ~fill_write;
       wire lookup_queue = lookup_here & queue_room & (((state == PENDING) & fill_write) | (state == FILLED));
 
-      // next state, short of a pass, for the head flags
-      assign filled_next[entry] = ~lookup_queue & ((state == FILLED) | ((state == PENDING) & fill_write));
-      assign sent_next[entry] = early_write | (state == SENT) | ((state == PROMOTED) & fill_write & fill_bypass);
+      // head flags, short of a pass
+      assign filled_next[entry] = (state == FILLED) & ~(lookup_here & queue_room);
+      assign sent_next[entry] = state == SENT;
 
       always @(*) begin
         if (choose_write)
@@ -370,7 +356,7 @@ module desc_table #(
 
       always @(posedge clk) begin
         if (choose_write) begin
-          line_q[entry*8 +: 8] <= choose_line;
+          index_q[entry*6 +: 6] <= choose_index[(POSITION % 4)*6 +: 6];
           lap_q[entry] <= next_seq_q[SLOT*5 + 4];
         end
       end
@@ -392,6 +378,6 @@ module desc_table #(
   assign addr_low = addr_low_q;
   assign entry_state = state_q;
   assign entry_lap = lap_q;
-  assign entry_line = line_q;
+  assign entry_index = index_q;
 
 endmodule

@@ -30,7 +30,7 @@ module dmd_match #(
   input  wire [STREAMS-1:0]      install_slot,
   input  wire [STREAMS*48-1:0]   entry_state,
   input  wire [STREAMS*16-1:0]   entry_lap,
-  input  wire [STREAMS*128-1:0]  entry_line,
+  input  wire [STREAMS*96-1:0]   entry_index,
 
   // same-cycle fill and in-order release
   input  wire                    fill_valid,
@@ -80,6 +80,7 @@ module dmd_match #(
   reg [STREAMS-1:0]     target_slot;
   reg [4:0]             target_index;
   reg [4:0]             target_sequence;
+  reg [15:0]            target_position;
   reg [7:0]             target_line;
 
   wire [STREAMS-1:0]    window_hit;
@@ -182,7 +183,7 @@ module dmd_match #(
       if (window_pick[pick_slot]) begin
         pick_index = pick_index | pick_slot[4:0];
         pick_sequence = pick_sequence | quotient_sequence[pick_slot*5 +: 5];
-        pick_line = pick_line | entry_line[{pick_slot[4:0], quotient_sequence[pick_slot*5 +: 4]}*8 +: 8];
+        pick_line = pick_line | {quotient_sequence[pick_slot*5 +: 2], entry_index[{pick_slot[4:0], quotient_sequence[pick_slot*5 +: 4]}*6 +: 6]};
       end
     end
   end
@@ -202,14 +203,32 @@ module dmd_match #(
     target_slot <= window_pick;
     target_index <= pick_index;
     target_sequence <= pick_sequence;
+    target_position <= 16'd1 << pick_sequence[3:0];
     target_line <= pick_line;
   end
 
   // line-state stage: after this cycle's fill and release
-  wire [31:0] target_entry = {23'd0, target_index, target_sequence[3:0]};
-  wire [2:0] current = entry_state[target_entry*3 +: 3];
+  reg     [2:0] current;
+  reg     [3:0] head_position;
+  integer       slot_scan;
+  integer       position_scan;
+
+  always @(*) begin
+    current = 3'd0;
+    head_position = 4'd0;
+    for (slot_scan = 0; slot_scan < STREAMS; slot_scan = slot_scan + 1) begin
+      if (target_slot[slot_scan]) begin
+        head_position = head_position | head_sequence[slot_scan*5 +: 4];
+        for (position_scan = 0; position_scan < 16; position_scan = position_scan + 1) begin
+          if (target_position[position_scan])
+            current = current | entry_state[(slot_scan*16 + position_scan)*3 +: 3];
+        end
+      end
+    end
+  end
+
   wire       filled_now = fill_valid & (fill_line == target_line) & fill_generation_ok;
-  wire       head = target_sequence[3:0] == head_sequence[target_index*5 +: 4];
+  wire       head = target_sequence[3:0] == head_position;
   wire       released_now = (|(order_slot & target_slot)) & head;
   wire       found = target_valid & target_found;
 

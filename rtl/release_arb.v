@@ -12,7 +12,6 @@ module release_arb #(
 
   // heads of the streams
   input  wire [STREAMS-1:0]      head_filled,
-  input  wire [STREAMS*2-1:0]    head_bank,
   input  wire [STREAMS*8-1:0]    head_line,
   input  wire [STREAMS*5-1:0]    head_sequence,
   input  wire [STREAMS*5-1:0]    next_sequence,
@@ -97,8 +96,9 @@ module release_arb #(
           waiting_valid[waiting_index] <= 1'b0;
       end
 
+      // the lowest free entry takes every lookup, and only a promotion marks it valid
       always @(posedge clk) begin
-        if (lookup_promote && waiting_free_pick[waiting_index]) begin
+        if (waiting_free_pick[waiting_index]) begin
           waiting_line[waiting_index*8 +: 8] <= lookup_line;
           waiting_slot[waiting_index*5 +: 5] <= lookup_slot;
           waiting_sequence[waiting_index*5 +: 5] <= lookup_sequence;
@@ -187,7 +187,7 @@ module release_arb #(
   genvar slot;
   generate
     for (slot = 0; slot < STREAMS; slot = slot + 1) begin : g_order
-      wire [1:0] bank = head_bank[slot*2 +: 2];
+      wire [1:0] bank = head_sequence[slot*5 +: 2];
       assign written_next[slot*5 +: 5] = next_sequence[slot*5 +: 5] - {4'd0, commit_pending[slot]};
       assign order_steps[slot*5 +: 5] = written_next[slot*5 +: 5] - head_sequence[slot*5 +: 5];
       assign order_ready[slot] = head_filled[slot] & credit_two & ~(fill_valid & (bank == fill_bank));

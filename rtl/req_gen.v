@@ -1,7 +1,8 @@
 // Request generator: one line request per cycle. In the choice cycle every
 // slot with lines to request and window room offers its next line on that
-// line's channel; the channel with the most credits among those offered wins,
-// a slot on it is picked in round-robin order, and a pool line is allocated.
+// line's channel, if the bank of that line has a pool line on offer; the
+// channel with the most credits among those offered wins, a slot on it is
+// picked in round-robin order, and the bank's pool line is allocated.
 // In the commit cycle the slot's next address is read, sent, and advanced by
 // the stride; the advanced address is written back one cycle later, and a
 // commit of the same slot in between takes it from the write-back register.
@@ -20,18 +21,20 @@ module req_gen #(
   input  wire [STREAMS-1:0]      lines_waiting,
   input  wire [STREAMS-1:0]      room,
   input  wire [STREAMS*8-1:0]    addr_low,
+  input  wire [STREAMS*5-1:0]    next_sequence,
   input  wire [STREAMS*46-1:0]   next_addr,
   input  wire [STREAMS-1:0]      stride_neg,
   input  wire [STREAMS*7-1:0]    stride_mag,
 
-  // pool line
-  input  wire                    alloc_ready,
-  input  wire [7:0]              alloc_line,
-  input  wire [5:0]              alloc_generation,
+  // pool lines offered, one per bank
+  input  wire [3:0]              offer_valid,
+  input  wire [23:0]             offer_index,
+  input  wire [23:0]             offer_generation,
 
-  // choice
+  // choice, and the bank it allocates from
   output wire                    choose_take,
   output wire [STREAMS-1:0]      choose_slot,
+  output reg  [1:0]              choose_bank,
 
   // commit and write-back
   output reg  [STREAMS-1:0]      commit_pending,
@@ -65,7 +68,8 @@ module req_gen #(
     for (slot = 0; slot < STREAMS; slot = slot + 1) begin : g_offer
       wire [7:0] low = addr_low[slot*8 +: 8];
       wire [1:0] chan = low[1:0] ^ low[3:2] ^ low[5:4] ^ low[7:6];
-      assign offer[slot] = live[slot] & lines_waiting[slot] & room[slot] & credit_any[chan];
+      wire [1:0] bank = next_sequence[slot*5 +: 2];
+      assign offer[slot] = live[slot] & lines_waiting[slot] & room[slot] & credit_any[chan] & offer_valid[bank];
       assign offer_on[slot*4 +: 4] = {4{offer[slot]}} & (4'd1 << chan);
     end
   endgenerate
@@ -94,29 +98,51 @@ module req_gen #(
     end
   end
 
-  reg [STREAMS-1:0] on_winner;
+  // a round-robin pick on every channel, in parallel with the channel choice
+  reg  [STREAMS-1:0]   slot_previous;
+  reg  [STREAMS*4-1:0] on_chan;
+  wire [STREAMS*4-1:0] chan_pick;
+  reg  [STREAMS-1:0]   slot_pick;
 
   always @(*) begin
     for (scan = 0; scan < STREAMS; scan = scan + 1)
-      on_winner[scan] = |(offer_on[scan*4 +: 4] & chan_win);
+      for (other = 0; other < 4; other = other + 1)
+        on_chan[other*STREAMS + scan] = offer_on[scan*4 + other];
   end
 
-  reg  [STREAMS-1:0] slot_previous;
-  wire [STREAMS-1:0] slot_pick;
+  genvar chan_index;
+  generate
+    for (chan_index = 0; chan_index < 4; chan_index = chan_index + 1) begin : g_pick
+      round_robin #(.WIDTH(STREAMS)) u_slot_pick (
+        .request  (on_chan[chan_index*STREAMS +: STREAMS]),
+        .previous (slot_previous),
+        .grant    (chan_pick[chan_index*STREAMS +: STREAMS])
+      );
+    end
+  endgenerate
 
-  round_robin #(.WIDTH(STREAMS)) u_slot_pick (
-    .request  (on_winner),
-    .previous (slot_previous),
-    .grant    (slot_pick)
-  );
+  always @(*) begin
+    slot_pick = {STREAMS{1'b0}};
+    for (other = 0; other < 4; other = other + 1) begin
+      if (chan_win[other])
+        slot_pick = slot_pick | chan_pick[other*STREAMS +: STREAMS];
+    end
+  end
 
-  assign choose_take = enable & alloc_ready & (|chan_offered);
+  assign choose_take = enable & (|chan_offered);
   assign choose_slot = slot_pick & {STREAMS{choose_take}};
+
+  always @(*) begin
+    choose_bank = 2'd0;
+    for (scan = 0; scan < STREAMS; scan = scan + 1) begin
+      if (slot_pick[scan])
+        choose_bank = choose_bank | next_sequence[scan*5 +: 2];
+    end
+  end
 
   wire [1:0] chan_chosen = {chan_win[3] | chan_win[2], chan_win[3] | chan_win[1]};
 
   // credits
-  genvar chan_index;
   generate
     for (chan_index = 0; chan_index < 4; chan_index = chan_index + 1) begin : g_credit
       wire spent = choose_take & chan_win[chan_index];
@@ -151,8 +177,8 @@ module req_gen #(
 
   always @(posedge clk) begin
     commit_chan <= chan_chosen;
-    commit_line <= alloc_line;
-    commit_generation <= alloc_generation;
+    commit_line <= {choose_bank, offer_index[choose_bank*6 +: 6]};
+    commit_generation <= offer_generation[choose_bank*6 +: 6];
   end
 
   reg [45:0] stored_base;

@@ -171,14 +171,14 @@ module src_slice #(
   wire [STREAMS-1:0]     lines_waiting;
   wire [STREAMS-1:0]     room;
   wire [STREAMS-1:0]     head_filled;
-  wire [STREAMS*2-1:0]   head_bank;
   wire [STREAMS*8-1:0]   head_line;
   wire [STREAMS*48-1:0]  entry_state;
   wire [STREAMS*16-1:0]  entry_lap;
-  wire [STREAMS*128-1:0] entry_line;
-  wire                   alloc_ready;
-  wire [7:0]             alloc_line;
-  wire [5:0]             alloc_generation;
+  wire [STREAMS*96-1:0]  entry_index;
+  wire [3:0]             offer_valid;
+  wire [23:0]            offer_index;
+  wire [23:0]            offer_generation;
+  wire [1:0]             choose_bank;
 
   desc_table #(.STREAMS(STREAMS)) u_desc_table (
     .clk                (clk),
@@ -191,7 +191,7 @@ module src_slice #(
     .slot_credit        (ins_credit),
     .choose_take        (choose_take),
     .choose_slot        (choose_slot),
-    .choose_line        (alloc_line),
+    .choose_index       (offer_index),
     .writeback_slot     (writeback_pending),
     .writeback_addr     (writeback_addr),
     .fill_valid         (fill_valid),
@@ -223,11 +223,10 @@ module src_slice #(
     .lines_waiting      (lines_waiting),
     .room               (room),
     .head_filled        (head_filled),
-    .head_bank          (head_bank),
     .head_line          (head_line),
     .entry_state        (entry_state),
     .entry_lap          (entry_lap),
-    .entry_line         (entry_line)
+    .entry_index        (entry_index)
   );
 
   // demand match
@@ -250,7 +249,7 @@ module src_slice #(
     .install_slot      (install_slot),
     .entry_state       (entry_state),
     .entry_lap         (entry_lap),
-    .entry_line        (entry_line),
+    .entry_index       (entry_index),
     .fill_valid        (fill_valid),
     .fill_line         (fill_line),
     .fill_generation_ok (fill_generation_ok),
@@ -286,7 +285,6 @@ module src_slice #(
     .clk              (clk),
     .rst              (rst),
     .head_filled      (head_filled),
-    .head_bank        (head_bank),
     .head_line        (head_line),
     .head_sequence    (head_sequence),
     .next_sequence    (next_sequence),
@@ -326,10 +324,11 @@ module src_slice #(
   line_pool u_line_pool (
     .clk                (clk),
     .rst                (rst),
-    .alloc_ready        (alloc_ready),
-    .alloc_line         (alloc_line),
-    .alloc_generation   (alloc_generation),
+    .offer_valid        (offer_valid),
+    .offer_index        (offer_index),
+    .offer_generation   (offer_generation),
     .alloc_take         (choose_take),
+    .alloc_bank         (choose_bank),
     .order_free         (order_free),
     .order_line         (order_line),
     .skip_free          (skip_take),
@@ -398,14 +397,16 @@ module src_slice #(
     .lines_waiting    (lines_waiting),
     .room             (room),
     .addr_low         (addr_low),
+    .next_sequence    (next_sequence),
     .next_addr        (next_addr),
     .stride_neg       (stride_neg),
     .stride_mag       (stride_mag),
-    .alloc_ready      (alloc_ready),
-    .alloc_line       (alloc_line),
-    .alloc_generation (alloc_generation),
+    .offer_valid      (offer_valid),
+    .offer_index      (offer_index),
+    .offer_generation (offer_generation),
     .choose_take      (choose_take),
     .choose_slot      (choose_slot),
+    .choose_bank      (choose_bank),
     .commit_pending   (commit_pending),
     .writeback_pending (writeback_pending),
     .writeback_addr   (writeback_addr),
