@@ -46,10 +46,13 @@ module stream_buf (
   genvar bank;
   generate
     for (bank = 0; bank < 4; bank = bank + 1) begin : g_bank
-      wire       write_here = fill_accept & (fill_line[7:6] == bank);
+      // The arbiter never reads the bank of a return in its fill cycle, so the
+      // address can follow the return before its check is known.
+      wire       fill_here = fill_valid & (fill_bank == bank);
+      wire       write_here = fill_accept & fill_here;
       wire       read_here = read_enable & (read_line[7:6] == bank);
       wire       enable = write_here | read_here;
-      wire [5:0] addr = write_here ? fill_line[5:0] : read_line[5:0];
+      wire [5:0] addr = fill_here ? fill_line[5:0] : read_line[5:0];
 
       sram_64x256 u_low (
         .clk   (clk),
