@@ -94,3 +94,37 @@ clean:
 	rm -rf build/src_slice build/jujube_src
 
 FORCE:
+
+# CI: the function checks beside the flow, then the gates on the flow's last checkpoint
+LAST_STAGE := 6_detail_place
+FUNCTION_CHECKS := lock,design,bench
+MODES := func shift
+
+.PHONY: check flow-checks gate early signoff-function
+check: signoff-function flow-checks
+
+flow-checks: gate check-floorplan early
+
+signoff-function:
+	@mkdir -p build/ci
+	for level in $(LEVELS); do \
+		signoff run signoff/$$level.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/ci/function_$$level \
+			> build/ci/function_$$level.log 2>&1 || { tail -40 build/ci/function_$$level.log; exit 1; }; \
+		tail -3 build/ci/function_$$level.log; \
+	done
+
+gate: $(foreach level,$(LEVELS),build/$(level)/$(LAST_STAGE).odb)
+	@for level in $(LEVELS); do for mode in $(MODES); do \
+		LEVEL=$$level MODE=$$mode STAGE=$(LAST_STAGE) SDC=constraints/$${level}_$$mode.sdc \
+			$(LAYOUT) -log build/$$level/gate_$$mode.log flow/gate.tcl > /dev/null; status=$$?; \
+		grep -E '^(pass|open|FAIL|note|GATE)' build/$$level/gate_$$mode.log; \
+		test $$status -eq 0 || exit 1; \
+	done; done
+
+early: $(foreach level,$(LEVELS),build/$(level)/$(LAST_STAGE).def)
+	@mkdir -p build/ci
+	for level in $(LEVELS); do \
+		signoff run signoff/$$level.toml -j $(THREADS) --early build/$$level/$(LAST_STAGE).def --out build/ci/early_$$level \
+			> build/ci/early_$$level.log 2>&1 || { tail -40 build/ci/early_$$level.log; exit 1; }; \
+		tail -3 build/ci/early_$$level.log; \
+	done

@@ -1,0 +1,45 @@
+include = "signoff/jujube_src.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/jujube_src/synth.v"
+def = "build/jujube_src/6_detail_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/jujube_src_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jujube_src_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+model = ["tb/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "src_slice"
+lef = "build/src_slice/abstract/src_slice.lef"
+lib = { slow = "build/src_slice/abstract/src_slice_SS.lib", typical = "build/src_slice/abstract/src_slice_TT.lib", fast = "build/src_slice/abstract/src_slice_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# scan pins in functional mode are timed as clk ports at the mesh budget
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]

@@ -1,0 +1,70 @@
+include = "signoff/src_slice.limits.toml"
+design = "designs/src_slice.json"
+patience = 4
+
+[files]
+synth = "build/src_slice/synth.v"
+def = "build/src_slice/6_detail_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/src_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/src_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+model = ["tb/models/fakeram7_64x256.v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# port budgets, counted from the target clock arrival at the slice's clk pin
+[[timing.port]]
+name = ["ret_*", "req_credit*", "rel_credit"]
+modes = ["func"]
+input_ns = [0.0, 0.270]
+
+[[timing.port]]
+name = ["ins_valid", "ins_base*", "ins_stride*", "ins_length*", "dmd_valid", "dmd_addr*", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.280]
+
+[[timing.port]]
+name = ["req_valid", "req_chan*", "req_addr*", "req_tag*"]
+modes = ["func"]
+output_ns = [0.0, 0.255]
+
+[[timing.port]]
+name = ["rel_valid", "rel_addr*", "rel_data*", "rel_poison", "rel_dmd"]
+modes = ["func"]
+output_ns = [0.0, 0.215]
+
+[[timing.port]]
+name = ["ins_credit", "dmd_rsp_*", "slice_ready", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.260]
+
+[[timing.port]]
+name = ["ring_in*", "ring_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
