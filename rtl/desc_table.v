@@ -11,6 +11,7 @@ module desc_table #(
 ) (
   input  wire                    clk,
   input  wire                    rst,
+  input  wire                    scan_en,
 
   // install
   input  wire                    install_valid,
@@ -20,10 +21,11 @@ module desc_table #(
   output wire [STREAMS-1:0]      install_slot,
   output reg                     slot_credit,
 
-  // request choice and address write-back
+  // request choice, commit and address write-back
   input  wire                    choose_take,
   input  wire [STREAMS-1:0]      choose_slot,
-  input  wire [23:0]             choose_index,
+  input  wire [STREAMS-1:0]      commit_slot,
+  input  wire [5:0]              commit_index,
   input  wire [STREAMS-1:0]      writeback_slot,
   input  wire [45:0]             writeback_addr,
 
@@ -85,20 +87,19 @@ module desc_table #(
   // slot registers
   reg [STREAMS-1:0]    live_q;
   reg [STREAMS-1:0]    credited_q;
-  reg [STREAMS*46-1:0] next_addr_q;
-  reg [STREAMS*8-1:0]  addr_low_q;
-  reg [STREAMS-1:0]    neg_q;
-  reg [STREAMS*7-1:0]  mag_q;
-  reg [STREAMS*3-1:0]  exp_q;
-  reg [STREAMS*4-1:0]  inv_q;
-  reg [STREAMS*16-1:0] left_q;
+  wire [STREAMS*46-1:0] next_addr_q;
+  wire [STREAMS*8-1:0]  addr_low_view;
+  wire [STREAMS-1:0]    neg_q;
+  wire [STREAMS*7-1:0]  mag_q;
+  wire [STREAMS*3-1:0]  exp_q;
+  wire [STREAMS*4-1:0]  inv_q;
   reg [STREAMS*5-1:0]  next_seq_q;
   reg [STREAMS*5-1:0]  head_seq_q;
 
   // window registers
   reg [ENTRIES*3-1:0]  state_q;
-  reg [ENTRIES-1:0]    lap_q;
-  reg [ENTRIES*6-1:0]  index_q;
+  wire [ENTRIES-1:0]    lap_q;
+  wire [ENTRIES*6-1:0]  index_q;
 
   // stride decode for the install
   wire       install_neg = install_stride[7];
@@ -230,13 +231,18 @@ module desc_table #(
   end
 
   // per-slot updates
-  wire [STREAMS*16-1:0] next_decode;
+  wire [STREAMS*16-1:0] last_decode;
+  wire [STREAMS-1:0]    last_lap;
   wire [15:0]           early_decode = 16'd1 << early_position;
   wire [15:0]           lookup_decode = 16'd1 << lookup_position;
 
   generate
     for (slot = 0; slot < STREAMS; slot = slot + 1) begin : g_slot
-      assign next_decode[slot*16 +: 16] = 16'd1 << next_seq_q[slot*5 +: 4];
+      // the line chosen in the previous cycle, written into its entry now
+      wire [4:0] last_sequence = next_seq_q[slot*5 +: 5] - 5'd1;
+
+      assign last_decode[slot*16 +: 16] = 16'd1 << last_sequence[3:0];
+      assign last_lap[slot] = last_sequence[4];
 
       wire [7:0] stride_low = neg_q[slot] ? (8'd0 - {1'b0, mag_q[slot*7 +: 7]}) : {1'b0, mag_q[slot*7 +: 7]};
       wire       chosen = choose_take & choose_slot[slot];
@@ -270,27 +276,70 @@ module desc_table #(
         end
       end
 
-      always @(posedge clk) begin
-        if (install_slot[slot]) begin
-          next_addr_q[slot*46 +: 46] <= install_base;
-          addr_low_q[slot*8 +: 8] <= install_base[7:0];
-          neg_q[slot] <= install_neg;
-          mag_q[slot*7 +: 7] <= install_abs[6:0];
-          exp_q[slot*3 +: 3] <= install_exp;
-          inv_q[slot*4 +: 4] <= install_inv;
-          left_q[slot*16 +: 16] <= install_length;
-        end
-        else begin
-          if (writeback_slot[slot])
-            next_addr_q[slot*46 +: 46] <= writeback_addr;
-          if (chosen) begin
-            addr_low_q[slot*8 +: 8] <= addr_low_q[slot*8 +: 8] + stride_low;
-            left_q[slot*16 +: 16] <= left_q[slot*16 +: 16] - 16'd1;
-          end
-        end
+      // slot fields, clock-gated by their writes
+      wire stride_clock;
+      wire addr_clock;
+      wire count_clock;
+
+      cell_clock_gate u_stride_gate (
+        .clk         (clk),
+        .enable      (install_slot[slot]),
+        .test_enable (scan_en),
+        .gclk        (stride_clock)
+      );
+
+      cell_clock_gate u_addr_gate (
+        .clk         (clk),
+        .enable      (install_slot[slot] | writeback_slot[slot]),
+        .test_enable (scan_en),
+        .gclk        (addr_clock)
+      );
+
+      cell_clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (install_slot[slot] | commit_slot[slot]),
+        .test_enable (scan_en),
+        .gclk        (count_clock)
+      );
+
+      reg        neg;
+      reg [6:0]  mag;
+      reg [2:0]  exponent;
+      reg [3:0]  inverse;
+      reg [45:0] addr;
+      reg [7:0]  low;
+      reg [7:0]  low_after;
+      reg [15:0] left;
+
+      always @(posedge stride_clock) begin
+        neg <= install_neg;
+        mag <= install_abs[6:0];
+        exponent <= install_exp;
+        inverse <= install_inv;
       end
 
-      assign lines_waiting[slot] = |left_q[slot*16 +: 16];
+      always @(posedge addr_clock) begin
+        addr <= install_slot[slot] ? install_base : writeback_addr;
+      end
+
+      always @(posedge count_clock) begin
+        low <= install_slot[slot] ? install_base[7:0] : low_after;
+        low_after <= install_slot[slot] ? (install_base[7:0] + install_stride) : (low_after + stride_low);
+        left <= install_slot[slot] ? install_length : left - 16'd1;
+      end
+
+      assign neg_q[slot] = neg;
+      assign mag_q[slot*7 +: 7] = mag;
+      assign exp_q[slot*3 +: 3] = exponent;
+      assign inv_q[slot*4 +: 4] = inverse;
+      assign next_addr_q[slot*46 +: 46] = addr;
+
+      // The low address byte and the line count move in the commit cycle, so
+      // the choice sees them as they will be after a commit in progress; the
+      // byte one stride further is kept ready for that.
+
+      assign addr_low_view[slot*8 +: 8] = commit_slot[slot] ? low_after : low;
+      assign lines_waiting[slot] = commit_slot[slot] ? (left != 16'd1) : (left != 16'd0);
       assign room[slot] = (next_seq_q[slot*5 +: 5] - head_seq_q[slot*5 +: 5]) != 5'd16;
     end
   endgenerate
@@ -308,7 +357,7 @@ module desc_table #(
 
       wire [2:0] state = state_q[entry*3 +: 3];
       wire       waiting = (state == PENDING) | (state == PROMOTED);
-      wire       choose_write = choose_take & choose_slot[SLOT] & next_decode[entry];
+      wire       choose_write = commit_slot[SLOT] & last_decode[entry];
       wire       pass_write = pass[SLOT] & head_decode[entry];
       wire       early_write = early_take & early_slot[SLOT] & early_decode[POSITION];
       wire       lookup_here = lookup_found & lookup_slot[SLOT] & lookup_decode[POSITION];
@@ -354,12 +403,26 @@ module desc_table #(
           state_q[entry*3 +: 3] <= state_next;
       end
 
-      always @(posedge clk) begin
-        if (choose_write) begin
-          index_q[entry*6 +: 6] <= choose_index[(POSITION % 4)*6 +: 6];
-          lap_q[entry] <= next_seq_q[SLOT*5 + 4];
-        end
+      // pool index and lap, clock-gated by the commit that writes them
+      wire index_clock;
+
+      cell_clock_gate u_index_gate (
+        .clk         (clk),
+        .enable      (choose_write),
+        .test_enable (scan_en),
+        .gclk        (index_clock)
+      );
+
+      reg [5:0] index;
+      reg       lap;
+
+      always @(posedge index_clock) begin
+        index <= commit_index;
+        lap <= last_lap[SLOT];
       end
+
+      assign index_q[entry*6 +: 6] = index;
+      assign lap_q[entry] = lap;
     end
   endgenerate
 
@@ -375,7 +438,7 @@ module desc_table #(
   assign stride_mag = mag_q;
   assign stride_exp = exp_q;
   assign stride_inv = inv_q;
-  assign addr_low = addr_low_q;
+  assign addr_low = addr_low_view;
   assign entry_state = state_q;
   assign entry_lap = lap_q;
   assign entry_index = index_q;

@@ -7,13 +7,17 @@
 module line_pool (
   input  wire       clk,
   input  wire       rst,
+  input  wire       scan_en,
 
-  // offers, one per bank, and the allocation
+  // offers, one per bank, the allocation, and its commit a cycle later
   output reg  [3:0]  offer_valid,
   output reg  [23:0] offer_index,
   output wire [23:0] offer_generation,
   input  wire        alloc_take,
   input  wire [1:0]  alloc_bank,
+  input  wire        commit_take,
+  input  wire [7:0]  commit_line,
+  input  wire [5:0]  commit_generation,
 
   // lines passed by their stream's release pointer
   input  wire       order_free,
@@ -39,7 +43,7 @@ module line_pool (
 
   reg [255:0]  free_q;
   reg [255:0]  poison_q;
-  reg [1535:0] generation_q;
+  wire [1535:0] generation_q;
 
   // Next offer per bank: its lowest free line, leaving out the line offered
   // now, so an offer that is not taken is not made twice in a row.
@@ -132,23 +136,38 @@ module line_pool (
       wire passed = (order_free_q & (order_line_q == line)) | (skip_free_q & (skip_line_q == line));
 
       always @(posedge clk) begin
-        if (rst) begin
+        if (rst)
           free_q[line] <= 1'b1;
-          generation_q[line*6 +: 6] <= 6'd0;
-        end
-        else begin
-          if (allocated)
-            free_q[line] <= 1'b0;
-          else if (passed)
-            free_q[line] <= 1'b1;
-          if (allocated)
-            generation_q[line*6 +: 6] <= offer_generation[(line / 64)*6 +: 6];
-        end
+        else if (allocated)
+          free_q[line] <= 1'b0;
+        else if (passed)
+          free_q[line] <= 1'b1;
       end
 
-      // poison is cleared on allocation and written by the accepted return
+      // Generation, clock-gated by reset and the commit. The line is no
+      // longer free from its allocation on, so no offer reads the generation
+      // in between, and no return can come back that early.
+      wire committed = commit_take & (commit_line == line);
+      wire generation_clock;
+
+      cell_clock_gate u_generation_gate (
+        .clk         (clk),
+        .enable      (rst | committed),
+        .test_enable (scan_en),
+        .gclk        (generation_clock)
+      );
+
+      reg [5:0] generation;
+
+      always @(posedge generation_clock) begin
+        generation <= rst ? 6'd0 : commit_generation;
+      end
+
+      assign generation_q[line*6 +: 6] = generation;
+
+      // poison is cleared on the commit and written by the accepted return
       always @(posedge clk) begin
-        if (allocated)
+        if (committed)
           poison_q[line] <= 1'b0;
         else if (fill_accept && fill_line == line)
           poison_q[line] <= fill_poison;

@@ -38,6 +38,8 @@ module req_gen #(
 
   // commit and write-back
   output reg  [STREAMS-1:0]      commit_pending,
+  output reg  [7:0]              commit_line,
+  output reg  [5:0]              commit_generation,
   output reg  [STREAMS-1:0]      writeback_pending,
   output reg  [45:0]             writeback_addr,
 
@@ -165,8 +167,6 @@ module req_gen #(
 
   // commit stage
   reg [1:0] commit_chan;
-  reg [7:0] commit_line;
-  reg [5:0] commit_generation;
 
   always @(posedge clk) begin
     if (rst)

@@ -133,6 +133,9 @@ module src_slice #(
   wire                   choose_take;
   wire [STREAMS-1:0]     choose_slot;
   wire [STREAMS-1:0]     commit_pending;
+  wire [7:0]             commit_line;
+  wire [5:0]             commit_generation;
+  wire                   commit_take = |commit_pending;
   wire [STREAMS-1:0]     writeback_pending;
   wire [45:0]            writeback_addr;
   wire                   fill_generation_ok;
@@ -183,6 +186,7 @@ module src_slice #(
   desc_table #(.STREAMS(STREAMS)) u_desc_table (
     .clk                (clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .install_valid      (ins_valid_q),
     .install_base       (ins_base_q),
     .install_stride     (ins_stride_q),
@@ -191,7 +195,8 @@ module src_slice #(
     .slot_credit        (ins_credit),
     .choose_take        (choose_take),
     .choose_slot        (choose_slot),
-    .choose_index       (offer_index),
+    .commit_slot        (commit_pending),
+    .commit_index       (commit_line[5:0]),
     .writeback_slot     (writeback_pending),
     .writeback_addr     (writeback_addr),
     .fill_valid         (fill_valid),
@@ -324,11 +329,15 @@ module src_slice #(
   line_pool u_line_pool (
     .clk                (clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .offer_valid        (offer_valid),
     .offer_index        (offer_index),
     .offer_generation   (offer_generation),
     .alloc_take         (choose_take),
     .alloc_bank         (choose_bank),
+    .commit_take        (commit_take),
+    .commit_line        (commit_line),
+    .commit_generation  (commit_generation),
     .order_free         (order_free),
     .order_line         (order_line),
     .skip_free          (skip_take),
@@ -408,6 +417,8 @@ module src_slice #(
     .choose_slot      (choose_slot),
     .choose_bank      (choose_bank),
     .commit_pending   (commit_pending),
+    .commit_line      (commit_line),
+    .commit_generation (commit_generation),
     .writeback_pending (writeback_pending),
     .writeback_addr   (writeback_addr),
     .req_valid        (req_valid),
