@@ -185,21 +185,28 @@ package channel_scheduler_pkg;
       return -1;
     endfunction
 
-    // Augmenting path for the channel-to-slice matching
-    function bit augment(int c, bit ready[4][4], ref int slice_of[4], ref int channel_of_slice[4], ref bit seen[4]);
-      for (int k = 0; k < 4; k++) begin
-        int s;
-        s = (c + k) % 4;
-        if (!ready[c][s] || seen[s])
-          continue;
-        seen[s] = 1;
-        if (channel_of_slice[s] < 0 || augment(channel_of_slice[s], ready, slice_of, channel_of_slice, seen)) begin
-          slice_of[c] = s;
-          channel_of_slice[s] = c;
-          return 1;
-        end
+    function int ready_count(int c, int s, longint next_edge);
+      int count;
+      count = 0;
+      for (int i = 0; i < backlog[c][s].size(); i++)
+        if (backlog[c][s][i].ready <= next_edge)
+          count++;
+      return count;
+    endfunction
+
+    // The 24 ways of giving each channel a different slice
+    function void permutation(int number, ref int slice_of[4]);
+      int left [$];
+      int rest;
+      left = '{0, 1, 2, 3};
+      rest = number;
+      for (int c = 0; c < 4; c++) begin
+        int pick;
+        pick = rest % (4 - c);
+        rest = rest / (4 - c);
+        slice_of[c] = left[pick];
+        left.delete(pick);
       end
-      return 0;
     endfunction
 
     // Compute what the pins carry at the next edge
@@ -207,10 +214,6 @@ package channel_scheduler_pkg;
       longint next_edge;
       bit [3:0] busy_channel;
       bit [3:0] busy_slice;
-      bit ready[4][4];
-      int slice_of[4];
-      int channel_of_slice[4];
-      int order[4];
       next_edge = now + 1;
       busy_channel = 0;
       busy_slice = 0;
@@ -240,36 +243,38 @@ package channel_scheduler_pkg;
         returned++;
       end
 
-      // ordinary returns: at most one a channel and one a slice
+      // Ordinary returns: at most one a channel and one a slice. Of the
+      // matchings that return the most lines, take the one that drains the
+      // longest queues, so that later cycles can still return four.
       if (!returns_stopped) begin
+        int waiting [4][4];
+        int best_score;
+        int best [4];
+        int first;
         for (int c = 0; c < 4; c++)
           for (int s = 0; s < 4; s++)
-            ready[c][s] = !busy_channel[c] && !busy_slice[s] && ready_index(c, s, next_edge) >= 0;
-        for (int i = 0; i < 4; i++) begin
-          slice_of[i] = -1;
-          channel_of_slice[i] = -1;
-          order[i] = i;
-        end
-        for (int i = 3; i > 0; i--) begin
-          int j;
-          int swap;
-          j = random.below(i + 1);
-          swap = order[i];
-          order[i] = order[j];
-          order[j] = swap;
-        end
-        for (int i = 0; i < 4; i++) begin
-          bit seen[4];
-          for (int s = 0; s < 4; s++)
-            seen[s] = 0;
-          void'(augment(order[i], ready, slice_of, channel_of_slice, seen));
+            waiting[c][s] = busy_channel[c] || busy_slice[s] ? 0 : ready_count(c, s, next_edge);
+        best_score = -1;
+        first = random.below(24);
+        for (int k = 0; k < 24; k++) begin
+          int slice_of [4];
+          int score;
+          permutation((first + k) % 24, slice_of);
+          score = 0;
+          for (int c = 0; c < 4; c++)
+            if (waiting[c][slice_of[c]] > 0)
+              score += 1000 + waiting[c][slice_of[c]];
+          if (score > best_score) begin
+            best_score = score;
+            best = slice_of;
+          end
         end
         for (int c = 0; c < 4; c++) begin
           int s;
           int index;
           pending_line line;
-          s = slice_of[c];
-          if (s < 0)
+          s = best[c];
+          if (waiting[c][s] == 0)
             continue;
           index = ready_index(c, s, next_edge);
           line = backlog[c][s][index];

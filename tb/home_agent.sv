@@ -69,7 +69,7 @@ package home_agent_pkg;
         stream_rec stream;
         int index;
         stream = model.streams[random.below(model.streams.size())];
-        if (stream.live() && !stream.stuck) begin
+        if ((stream.t_end < 0) && !stream.stuck) begin
           if (choice < 45)
             index = stream.next_out + random.below(24);
           else
@@ -81,11 +81,13 @@ package home_agent_pkg;
       return random.address();
     endfunction
 
-    function void step(longint now, bit taken);
-      if (taken) begin
-        valid = 0;
-        sent++;
-      end
+    // The offer was transferred at this edge
+    function void taken();
+      valid = 0;
+      sent++;
+    endfunction
+
+    function void step(longint now);
       if (valid)
         return;
       if (planned.size() > 0 && planned[0].at <= now + 1) begin

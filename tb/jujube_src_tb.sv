@@ -221,17 +221,14 @@ module jujube_src_tb;
   end
 
   // Pin loop on clk: feed the model, then step the neighbour models
+  bit valid_now [4];
+  bit [15:0] tag_now [4];
+  bit poison_now [4];
+  data_t data_now [4];
+
   always @(posedge clk) begin
-    bit lookup_taken;
-    bit install_taken;
-    bit valid_now [4];
-    bit [15:0] tag_now [4];
-    bit poison_now [4];
-    data_t data_now [4];
     cycle = cycle + 1;
     model.now = cycle;
-    lookup_taken = 0;
-    install_taken = 0;
 
     if (!rst_n) begin
       if (!in_reset) begin
@@ -274,11 +271,11 @@ module jujube_src_tb;
       // transfers
       if (ins_valid && ins_ready === 1'b1) begin
         model.on_install(ins_base, ins_stride, ins_length);
-        install_taken = 1;
+        trainer.taken();
       end
       if (dmd_valid && dmd_ready === 1'b1) begin
         model.on_lookup(dmd_addr, dmd_id);
-        lookup_taken = 1;
+        agent.taken();
       end
 
       // inputs that the block samples at this edge
@@ -311,8 +308,8 @@ module jujube_src_tb;
       scheduler.step(cycle);
       mesh.step(cycle);
     end
-    agent.step(cycle, lookup_taken);
-    trainer.step(cycle, install_taken);
+    agent.step(cycle);
+    trainer.step(cycle);
 
     for (int c = 0; c < 4; c++) begin
       ret_valid[c] <= scheduler.ret_valid[c];
@@ -483,11 +480,11 @@ module jujube_src_tb;
   task automatic wait_left(line_rec line, int limit);
     int waited;
     waited = 0;
-    while (!line.left() && waited < limit) begin
+    while (!(line.t_out >= 0) && waited < limit) begin
       @(negedge clk);
       waited++;
     end
-    if (!line.left())
+    if (!(line.t_out >= 0))
       model.fail($sformatf("timed out waiting for %s to leave", model.describe(line)));
   endtask
 
@@ -531,15 +528,20 @@ module jujube_src_tb;
   // to the wanted slice
   task automatic install_in_slice(int slice, addr_t base, int stride, int length, output stream_rec stream);
     stream_rec filler;
-    int guard;
-    guard = 0;
-    while (model.next_install_slice() != slice && guard < 8) begin
-      guard++;
+    int random_installs;
+    random_installs = trainer.install_percent;
+    trainer.install_percent = 0;
+    while (!trainer.idle())
+      @(negedge clk);
+    for (int guard = 0; guard < 8; guard++) begin
+      if (model.next_install_slice() == slice)
+        break;
       install(random.address(), 1, 1, filler);
       if (model.next_install_slice() < 0 && filler != null)
         wait_requested(filler.lines[0], 400);
     end
     install(base, stride, length, stream);
+    trainer.install_percent = random_installs;
     if (stream != null && model.predicted_slice(stream) != slice)
       model.fail($sformatf("bench fault: could not place a stream in slice %0d", slice));
   endtask
@@ -580,7 +582,7 @@ module jujube_src_tb;
       stream_rec stream;
       line_rec head;
       stream = model.streams[i];
-      if (!stream.live() || stream.stuck || shown >= 4)
+      if (!(stream.t_end < 0) || stream.stuck || shown >= 4)
         continue;
       head = model.next_line(stream, stream.next_out);
       if (head != null)

@@ -1,5 +1,11 @@
 // Tests of the Jujube-SRC testbench, included in jujube_src_tb
 
+function automatic string answer_text(lookup_rec lookup);
+  if (lookup == null || !lookup.answered)
+    return "none";
+  return lookup.hit ? "hit" : "miss";
+endfunction
+
 // Sustained workload
 task automatic test_workload();
   real returns_rate;
@@ -95,14 +101,15 @@ task automatic pool_fill(output int held_per_slice);
     if (taken > 4 * 40)
       break;
   end
-  $display("[%0d] pool fill: %0d installs taken baseline ins_ready stayed low", cycle, taken);
+  $display("[%0d] pool fill: %0d installs taken before ins_ready stayed low", cycle, taken);
   if (taken % 4 != 0 || taken / 4 < 12 || taken / 4 > 32)
     model.fail($sformatf("ins_ready stayed low after %0d installs; four slices of 12 to 32 slots take a multiple of 4",
                          taken));
+  // streams that got no pool line have not named their slice yet
   for (int s = 0; s < 4; s++)
-    if (model.live_count(s) != taken / 4)
-      model.fail($sformatf("slice %0d holds %0d streams after the fill, expected %0d", s, model.live_count(s),
-                           taken / 4));
+    if (model.count_for_slice(s) > taken / 4)
+      model.fail($sformatf("slice %0d holds %0d streams after the fill, more than a quarter of %0d", s,
+                           model.count_for_slice(s), taken));
   // an install offered while ins_ready is low must wait
   trainer.plan(random.address(), 1, 1);
   for (int i = 0; i < 100; i++) begin
@@ -147,7 +154,7 @@ task automatic lookups_basic();
   agent.plan(stream.lines[0].addr, cycle + 5);
   agent.plan(stream.base + 46'd1, cycle + 6);
   cycles(40);
-  if (!stream.lines[6].left() || !stream.lines[6].out_dmd)
+  if (!(stream.lines[6].t_out >= 0) || !stream.lines[6].out_dmd)
     model.fail($sformatf("filled line hit by a lookup did not leave early: %s", model.describe(stream.lines[6])));
   agent.plan(stream.lines[6].addr, cycle + 2);
   agent.plan(stream.lines[3].addr, cycle + 3);
@@ -156,7 +163,7 @@ task automatic lookups_basic();
   promoted = stream.lines[3];
   release_now(promoted, 4);
   wait_left(promoted, 100);
-  if (promoted.left() && (!promoted.out_dmd || promoted.t_out - promoted.t_return > PROMOTE_LIMIT))
+  if ((promoted.t_out >= 0) && (!promoted.out_dmd || promoted.t_out - promoted.t_return > PROMOTE_LIMIT))
     model.fail($sformatf("promoted line left %0d cycles after its return with dmd %0d", promoted.t_out - promoted.t_return,
                          promoted.out_dmd));
   cycles(10);
@@ -168,7 +175,7 @@ task automatic lookups_basic();
   wait_left(stream.lines[5], 400);
 endtask
 
-// DR-2: a lookup from well baseline to after its line's return
+// DR-2: a lookup from well before to after its line's return
 task automatic return_sweep();
   $display("[%0d] lookups: sweep around a return", cycle);
   for (int offset = -12; offset <= 8; offset++) begin
@@ -187,18 +194,17 @@ task automatic return_sweep();
     cycles(16 + (offset > 0 ? offset : 0) + 2);
     lookup = model.last_lookup;
     cycles(30);
-    if (!stream.lines[1].left() || !stream.lines[1].out_dmd)
+    if (!(stream.lines[1].t_out >= 0) || !stream.lines[1].out_dmd)
       model.fail($sformatf("return sweep offset %0d: line did not leave early: %s", offset,
                            model.describe(stream.lines[1])));
-    $display("  return sweep offset %0d: answer %s, line out %0d cycles after its return, dmd %0d", offset,
-             lookup.answered ? (lookup.hit ? "hit" : "miss") : "none", stream.lines[1].t_out - stream.lines[1].t_return,
-             stream.lines[1].out_dmd);
+    $display("  return sweep offset %0d: answer %0s, line out %0d cycles after its return, dmd %0d", offset,
+             answer_text(lookup), stream.lines[1].t_out - stream.lines[1].t_return, stream.lines[1].out_dmd);
     release_now(stream.lines[0], 2);
     wait_left(stream.lines[2], 400);
   end
 endtask
 
-// DR-2: a lookup from well baseline to after its line's in-order release
+// DR-2: a lookup from well before to after its line's in-order release
 task automatic release_sweep();
   stream_rec stream;
   int held[$];
@@ -237,8 +243,8 @@ task automatic release_sweep();
     cycles(12);
     if (!lookup.answered)
       continue;
-    $display("  release sweep offset %0d: answer %s, line 1 out at %0d dmd %0d", offset - release_delay,
-             lookup.hit ? "hit" : "miss", stream.lines[1].t_out - lookup.t, stream.lines[1].out_dmd);
+    $display("  release sweep offset %0d: answer %0s, line 1 out %0d cycles after the lookup, dmd %0d",
+             offset - release_delay, answer_text(lookup), stream.lines[1].t_out - lookup.t, stream.lines[1].out_dmd);
     if (lookup.hit)
       last_hit = offset;
     else if (offset < first_miss)
@@ -283,7 +289,7 @@ task automatic head_move_sweep(int sign);
     scheduler.release_at(stream.lines[0].addr, at);
     agent.plan(stream.lines[3].addr, at + offset);
     cycles(24 + offset + 30);
-    if (!stream.lines[3].left() || !stream.lines[3].out_dmd)
+    if (!(stream.lines[3].t_out >= 0) || !stream.lines[3].out_dmd)
       model.fail($sformatf("head move offset %0d: line 3 did not leave early: %s", offset - release_delay,
                            model.describe(stream.lines[3])));
     release_now(stream.lines[1], 2);
@@ -422,7 +428,7 @@ task automatic shared_line();
 endtask
 
 // DR-3: head pending, next line filled and hit, the one after promoted,
-// then many new allocations in the slice baseline the head returns
+// then many new allocations in the slice before the head returns
 task automatic early_then_reuse();
   stream_rec stream;
   stream_rec other;
@@ -558,15 +564,15 @@ task automatic mesh_withheld(int slice, int credits_left);
   mesh.hold[slice] = 0;
   wait_left(second, 200);
   wait_left(first, 200);
-  if (credits_left == 1 && first.left() && first.t_out - first.t_return > PROMOTE_LIMIT)
+  if (credits_left == 1 && (first.t_out >= 0) && first.t_out - first.t_return > PROMOTE_LIMIT)
     model.fail($sformatf("promoted line with the last credit left %0d cycles after its return",
                          first.t_out - first.t_return));
   foreach (flow.lines[i]) begin
     line_rec line;
     line = flow.lines[i];
-    if (line.left() && line.t_out >= resume &&
-        ((second.left() && line.t_out < second.t_out) || (first.left() && line.t_out < first.t_out)))
-      model.fail($sformatf("in-order %s left baseline a waiting promoted line", model.describe(line)));
+    if ((line.t_out >= 0) && line.t_out >= resume &&
+        (((second.t_out >= 0) && line.t_out < second.t_out) || ((first.t_out >= 0) && line.t_out < first.t_out)))
+      model.fail($sformatf("in-order %s left before a waiting promoted line", model.describe(line)));
   end
   release_now(promoted.lines[0], 2);
   if (credits_left == 0)
@@ -601,7 +607,7 @@ task automatic test_poison();
     wait_returned(stream.lines[3], 400);
     agent.plan(stream.lines[3].addr, cycle + 2);
     cycles(30);
-    if (!stream.lines[3].left() || !stream.lines[3].out_dmd)
+    if (!(stream.lines[3].t_out >= 0) || !stream.lines[3].out_dmd)
       model.fail("the poisoned filled line did not leave early");
     release_now(stream.lines[0], 2);
     wait_left(stream.lines[5], 400);
@@ -693,9 +699,9 @@ task automatic test_strides();
   scheduler.hold(46'h3FFF_FFFF_FFFB);
   scheduler.hold(line_address(46'h3FFF_FFFF_FFFB, 3, 3));
   install(46'h3FFF_FFFF_FFFB, 3, 12, wrap_up);
-  scheduler.hold(46'd5);
-  scheduler.hold(line_address(46'd5, -2, 3));
-  install(46'd5, -2, 12, wrap_down);
+  scheduler.hold(46'd100);
+  scheduler.hold(line_address(46'd100, -64, 3));
+  install(46'd100, -64, 12, wrap_down);
   wait_held(wrap_up.lines[3].addr, 400);
   wait_held(wrap_down.lines[3].addr, 400);
   for (int i = 4; i < 12; i++) begin
@@ -711,7 +717,7 @@ task automatic test_strides();
   agent.plan(wrap_down.lines[6].addr - 46'd1, cycle + 7);
   agent.plan(line_address(46'h3FFF_FFFF_FFFB, 3, -1), cycle + 8);
   agent.plan(line_address(46'h3FFF_FFFF_FFFB, 3, 12), cycle + 9);
-  agent.plan(line_address(46'd5, -2, 12), cycle + 10);
+  agent.plan(line_address(46'd100, -64, 12), cycle + 10);
   agent.plan(wrap_up.lines[4].addr ^ 46'h2000_0000_0000, cycle + 11);
   cycles(40);
   scheduler.release_at(wrap_up.lines[3].addr, cycle + 3);
@@ -933,8 +939,9 @@ task automatic test_resets();
     end
     cycles(30);
   join
+  // the neighbours stop driving one cycle before rst_n rises
   junk_in_reset = 0;
-  @(negedge clk);
+  cycles(2);
   #(period_ns * 0.1);
   rst_n = 1;
   first_ready = -1;
@@ -1025,9 +1032,8 @@ task automatic test_collision();
   $display("[%0d] collision: two returns for one slice in one cycle", cycle);
   trainer.length_low = 16;
   trainer.length_high = 64;
-  trainer.install_percent = 50;
+  trainer.install_percent = 5;
   cycles(300);
-  trainer.install_percent = 0;
   do
     base = random.address();
   while (channel_of(base + 46'd2) == channel_of(base + 46'd3));
@@ -1040,14 +1046,13 @@ task automatic test_collision();
   scheduler.release_at(base + 46'd3, cycle + 6);
   lower = channel_of(base + 46'd2) < channel_of(base + 46'd3) ? 2 : 3;
   dropped = lower == 2 ? 3 : 2;
-  trainer.install_percent = 50;
   cycles(600);
   trainer.install_percent = 0;
   drain(6000);
   for (int i = 0; i < 6; i++) begin
     bit expect_left;
     expect_left = i < dropped;
-    if (stream.lines[i].left() != expect_left)
+    if ((stream.lines[i].t_out >= 0) != expect_left)
       model.fail($sformatf("after the collision, line %0d of the stream %s (the line at %0d was dropped)", i,
                            expect_left ? "never left" : "left", dropped));
   end

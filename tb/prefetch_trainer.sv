@@ -56,24 +56,14 @@ package prefetch_trainer_pkg;
       return planned.size() == 0 && !valid;
     endfunction
 
-    // Random installs only where the rotation's next slice is under the cap
-    function bit room_for_random();
-      int slice;
-      slice = model.next_install_slice();
-      if (slice < 0) begin
-        for (int s = 0; s < 4; s++)
-          if (model.live_in_slice(s) >= STREAM_CAP)
-            return 0;
-        return 1;
-      end
-      return model.live_in_slice(slice) < STREAM_CAP;
+
+    // The offer was transferred at this edge
+    function void taken();
+      valid = 0;
+      sent++;
     endfunction
 
-    function void step(longint now, bit taken);
-      if (taken) begin
-        valid = 0;
-        sent++;
-      end
+    function void step(longint now);
       if (valid)
         return;
       if (planned.size() > 0) begin
@@ -83,7 +73,7 @@ package prefetch_trainer_pkg;
         base = item.base;
         stride = item.stride;
         length = item.length;
-      end else if (install_percent > 0 && random.percent(install_percent) && room_for_random()) begin
+      end else if (install_percent > 0 && random.percent(install_percent)) begin
         valid = 1;
         base = random.address();
         stride = 8'(random.stride());

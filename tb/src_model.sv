@@ -15,9 +15,8 @@ package src_model_pkg;
   localparam int REQ_CREDITS = 8;
   localparam int MESH_CREDITS = 16;
 
-  // Bench limit on live streams per slice. It stays below the smallest
-  // legal STREAMS (12), so every slice always has a free slot and the
-  // install rotation is strict.
+  // Below the smallest legal STREAMS (12): while every slice holds fewer
+  // live streams, every slice has a free slot and the rotation is strict.
   localparam int STREAM_CAP = 11;
 
   function automatic bit [63:0] mix64(bit [63:0] value);
@@ -147,14 +146,6 @@ package src_model_pkg;
       t_return = -1;
       t_out = -1;
     endfunction
-
-    function bit returned();
-      return t_return >= 0 && !dropped;
-    endfunction
-
-    function bit left();
-      return t_out >= 0;
-    endfunction
   endclass
 
   class stream_rec;
@@ -181,13 +172,15 @@ package src_model_pkg;
       t_install = now;
       t_end = -1;
       lines = new[length];
-      for (int i = 0; i < length; i++)
-        lines[i] = new(this, i, line_address(base, stride, i));
+      for (int i = 0; i < length; i++) begin
+        addr_t line_addr;
+        // the address goes through a variable: the simulator dropped it
+        // when passed to the constructor as a call
+        line_addr = line_address(base_addr, stride_lines, i);
+        lines[i] = new(this, i, line_addr);
+      end
     endfunction
 
-    function bit live();
-      return t_end < 0;
-    endfunction
   endclass
 
   class lookup_rec;
@@ -361,11 +354,18 @@ package src_model_pkg;
       return count;
     endfunction
 
+    function bit rotation_certain();
+      for (int s = 0; s < 4; s++)
+        if (live_in_slice(s) >= STREAM_CAP)
+          return 0;
+      return 1;
+    endfunction
+
     function int live_count(int slice);
       int count;
       count = 0;
       foreach (streams[i])
-        if (streams[i].live() && stream_slice(streams[i]) == slice)
+        if ((streams[i].t_end < 0) && stream_slice(streams[i]) == slice)
           count++;
       return count;
     endfunction
@@ -374,7 +374,7 @@ package src_model_pkg;
       int count;
       count = 0;
       foreach (streams[i])
-        if (streams[i].live())
+        if ((streams[i].t_end < 0))
           count++;
       return count;
     endfunction
@@ -383,14 +383,14 @@ package src_model_pkg;
       int count;
       count = 0;
       foreach (streams[i])
-        if (streams[i].live() && streams[i].stuck && streams[i].slice == slice)
+        if ((streams[i].t_end < 0) && streams[i].stuck && streams[i].slice == slice)
           count++;
       return count;
     endfunction
 
     function bit all_streams_done();
       foreach (streams[i])
-        if (streams[i].live() && !streams[i].stuck)
+        if ((streams[i].t_end < 0) && !streams[i].stuck)
           return 0;
       return groups.size() == 0;
     endfunction
@@ -421,6 +421,13 @@ package src_model_pkg;
           $display("[%0d] install rejected base %h stride %0d length %0d", now, base, stride, length);
         return;
       end
+      // With a slice that may be full the block skips it, so the slice of
+      // this install is learned from its first request.
+      if (!rotation_certain()) begin
+        chain++;
+        chain_length[chain] = 0;
+        chain_anchor[chain] = -1;
+      end
       installs++;
       stream = new(serial, base, stride, length, now);
       serial++;
@@ -435,11 +442,29 @@ package src_model_pkg;
                  predicted_slice(stream));
     endfunction
 
+    // A copy not yet requested, of a live stream of the slice; a stream
+    // whose slice is still unknown may be it when the rotation allows
+    function line_rec unrequested_copy(addr_t addr, int slice);
+      if (!copies.exists(addr))
+        return null;
+      for (int i = 0; i < copies[addr].size(); i++)
+        if (copies[addr][i].t_request < 0 && copies[addr][i].owner.t_end < 0 && copies[addr][i].owner.slice == slice)
+          return copies[addr][i];
+      for (int i = 0; i < copies[addr].size(); i++) begin
+        int predicted;
+        if (copies[addr][i].t_request >= 0 || copies[addr][i].owner.t_end >= 0 || copies[addr][i].owner.slice >= 0)
+          continue;
+        predicted = predicted_slice(copies[addr][i].owner);
+        if (predicted == slice || predicted < 0)
+          return copies[addr][i];
+      end
+      return null;
+    endfunction
+
     // Request on channel c
     function void on_request(int c, addr_t addr, bit [15:0] tag);
       int slice;
       line_rec found;
-      int predicted;
       last_progress = now;
       total_requests++;
       if (req_credits[c] < 1)
@@ -450,32 +475,7 @@ package src_model_pkg;
       if (outstanding.exists(tag))
         fail($sformatf("request tag %h on channel %0d is already outstanding (%s)", tag, c, describe(outstanding[tag])));
       slice = int'(tag[15:14]);
-      found = null;
-      if (copies.exists(addr)) begin
-        for (int i = 0; i < copies[addr].size(); i++) begin
-          line_rec line;
-          line = copies[addr][i];
-          if (line.t_request >= 0 || !line.owner.live())
-            continue;
-          if (line.owner.slice == slice) begin
-            found = line;
-            break;
-          end
-        end
-        if (found == null) begin
-          for (int i = 0; i < copies[addr].size(); i++) begin
-            line_rec line;
-            line = copies[addr][i];
-            if (line.t_request >= 0 || !line.owner.live() || line.owner.slice >= 0)
-              continue;
-            predicted = predicted_slice(line.owner);
-            if (predicted == slice || predicted < 0) begin
-              found = line;
-              break;
-            end
-          end
-        end
-      end
+      found = unrequested_copy(addr, slice);
       if (found == null) begin
         fail($sformatf("request for %h tag %h (slice %0d) on channel %0d is for no unrequested line of a live stream in that slice",
                        addr, tag, slice, c));
@@ -607,7 +607,7 @@ package src_model_pkg;
         foreach (lookup.copies[i]) begin
           line_rec line;
           line = lookup.copies[i];
-          if (line.owner.slice >= 0 && !line.engaged && (!line.left() || line.t_out >= lookup.t)) begin
+          if (line.owner.slice >= 0 && !line.engaged && (!(line.t_out >= 0) || line.t_out >= lookup.t)) begin
             line.engaged = 1;
             engaged[line.owner.slice].push_back(line);
           end
@@ -645,7 +645,7 @@ package src_model_pkg;
     function bit surely_live(line_rec line, lookup_rec lookup);
       if (line.t_request < 0 || line.t_request > lookup.t || line.dropped || line.in_group)
         return 0;
-      if (!line.left() || line.t_out > lookup.t + UNSURE_CYCLES)
+      if (!(line.t_out >= 0) || line.t_out > lookup.t + UNSURE_CYCLES)
         return 1;
       return line.out_dmd && line.t_out > lookup.t && !earlier_lookup_may_act(line, lookup);
     endfunction
@@ -658,7 +658,7 @@ package src_model_pkg;
         line = engaged[slice][i];
         if (line.addr == lookup.addr)
           continue;
-        if (line.left() && line.t_out < lookup.t - 4)
+        if ((line.t_out >= 0) && line.t_out < lookup.t - 4)
           continue;
         foreach (line.lookups[j])
           if (line.lookups[j].hit && line.lookups[j].t <= lookup.t + dmd_latency) begin
@@ -669,63 +669,74 @@ package src_model_pkg;
       return count >= EARLY_QUEUE_LIMIT;
     endfunction
 
+    // The simulator's optimizer can drop a write to a variable that was
+    // set to a constant further out when a call follows the write in the
+    // same block, so these judgements return from small functions rather
+    // than collect flags.
+
+    // A copy that may sit sent in its slot, where a lower slot can act
+    function bit copy_unsure(line_rec line, lookup_rec lookup);
+      if (line.in_group)
+        return 1;
+      if (line.t_out >= 0 && line.t_out <= lookup.t)
+        return line.out_dmd;
+      if (line.t_out >= 0 && line.out_dmd && line.t_out <= lookup.t + UNSURE_CYCLES)
+        return earlier_lookup_may_act(line, lookup);
+      return 0;
+    endfunction
+
+    function bit slice_must_hit(lookup_rec lookup, int slice);
+      foreach (lookup.copies[i])
+        if (lookup.copies[i].owner.slice == slice && copy_unsure(lookup.copies[i], lookup))
+          return 0;
+      foreach (lookup.copies[i])
+        if (lookup.copies[i].owner.slice == slice && surely_live(lookup.copies[i], lookup))
+          return !early_queue_may_be_full(slice, lookup);
+      return 0;
+    endfunction
+
+    function bit every_copy_gone(lookup_rec lookup);
+      foreach (lookup.copies[i])
+        if (lookup.copies[i].t_out < 0 || lookup.copies[i].t_out > lookup.t)
+          return 0;
+      return 1;
+    endfunction
+
+    function bit slice_holds(lookup_rec lookup, int slice);
+      foreach (lookup.copies[i])
+        if (lookup.copies[i].owner.slice == slice && (lookup.copies[i].t_out < 0 || lookup.copies[i].t_out > lookup.t))
+          return 1;
+      return 0;
+    endfunction
+
+    function int holding_slices(lookup_rec lookup);
+      int count;
+      count = 0;
+      for (int p = 0; p < 4; p++)
+        if (slice_holds(lookup, p))
+          count++;
+      return count;
+    endfunction
+
     function void judge(lookup_rec lookup);
-      bit must_miss;
-      bit [3:0] sure;
-      bit [3:0] unsure;
-      bit [3:0] held;
-      bit hit_needed;
-      must_miss = 1;
-      sure = 0;
-      unsure = 0;
-      held = 0;
+      int slices;
       lookup.judged = 1;
-      foreach (lookup.copies[i]) begin
-        line_rec line;
-        int slice;
-        line = lookup.copies[i];
-        slice = line.owner.slice;
-        if (!(line.left() && line.t_out <= lookup.t))
-          must_miss = 0;
-        if (slice < 0)
-          continue;
-        if (line.left() && line.t_out <= lookup.t) begin
-          // An early copy may still sit in its slot as sent, and the spec
-          // lets the lowest matching slot act.
-          if (line.out_dmd)
-            unsure[slice] = 1;
-          continue;
-        end
-        held[slice] = 1;
-        if (line.in_group)
-          unsure[slice] = 1;
-        if (line.left() && line.out_dmd && line.t_out <= lookup.t + UNSURE_CYCLES && earlier_lookup_may_act(line, lookup))
-          unsure[slice] = 1;
-        if (surely_live(line, lookup))
-          sure[slice] = 1;
-      end
-      hit_needed = 0;
-      for (int p = 0; p < 4; p++) begin
-        if (sure[p] && !unsure[p] && !early_queue_may_be_full(p, lookup)) begin
-          hit_needed = 1;
-          if (lookup.hit)
-            lookup.need_early[p] = 1;
-        end
-      end
-      if (lookup.hit && must_miss)
+      if (lookup.hit && every_copy_gone(lookup))
         fail($sformatf("lookup %h at cycle %0d answered hit, but %s", lookup.addr, lookup.t,
                        lookup.copies.size() == 0 ? "no stream holds the line" : "every copy had already left"));
-      if (!lookup.hit && hit_needed)
-        fail($sformatf("lookup %h at cycle %0d answered miss, but %s was held and not sent", lookup.addr, lookup.t,
-                       describe(first_sure_copy(lookup))));
+      for (int p = 0; p < 4; p++) begin
+        if (!slice_must_hit(lookup, p))
+          continue;
+        if (lookup.hit)
+          lookup.need_early[p] = 1;
+        else
+          fail($sformatf("lookup %h at cycle %0d answered miss, but %s was held and not sent", lookup.addr, lookup.t,
+                         describe(first_sure_copy(lookup))));
+      end
       if (lookup.hit) begin
-        int slices;
-        slices = 0;
+        slices = holding_slices(lookup);
         for (int p = 0; p < 4; p++)
-          if (held[p])
-            slices++;
-        for (int p = 0; p < 4; p++)
-          if (held[p]) begin
+          if (slice_holds(lookup, p)) begin
             dmd_hits_high[p]++;
             if (slices == 1)
               dmd_hits_low[p]++;
@@ -784,14 +795,14 @@ package src_model_pkg;
     // Two streams of one slice can hold an address. Their requests are told
     // apart only by tag, so a copy may borrow another copy's return.
     function bit borrow_return(line_rec line);
-      if (line.returned() || !copies.exists(line.addr))
-        return line.returned();
+      if ((line.t_return >= 0 && !line.dropped) || !copies.exists(line.addr))
+        return (line.t_return >= 0 && !line.dropped);
       for (int i = 0; i < copies[line.addr].size(); i++) begin
         line_rec other;
         other = copies[line.addr][i];
-        if (other == line || other.owner.slice != line.owner.slice || other.left() || other.in_group)
+        if (other == line || other.owner.slice != line.owner.slice || (other.t_out >= 0) || other.in_group)
           continue;
-        if (other.returned() && other.owner.live()) begin
+        if ((other.t_return >= 0 && !other.dropped) && (other.owner.t_end < 0)) begin
           swap_request(line, other);
           return 1;
         end
@@ -828,68 +839,74 @@ package src_model_pkg;
       b.return_poison = return_poison;
       b.dropped = dropped;
       b.credits_at_return = credits_at_return;
-      if (a.t_request >= 0 && !a.returned() && outstanding.exists(a.tag))
+      if (a.t_request >= 0 && !(a.t_return >= 0 && !a.dropped) && outstanding.exists(a.tag))
         outstanding[a.tag] = a;
-      if (b.t_request >= 0 && !b.returned() && outstanding.exists(b.tag))
+      if (b.t_request >= 0 && !(b.t_return >= 0 && !b.dropped) && outstanding.exists(b.tag))
         outstanding[b.tag] = b;
     endfunction
 
     function line_rec next_line(stream_rec stream, int from);
       for (int i = from; i < stream.length; i++)
-        if (!stream.lines[i].left())
+        if (!(stream.lines[i].t_out >= 0))
           return stream.lines[i];
       return null;
     endfunction
 
-    function line_rec take_in_order(int p, addr_t addr, bit poison);
-      line_rec direct;
-      line_rec skipped;
-      line_rec after;
-      direct = null;
-      skipped = null;
-      after = null;
+    // The next line of a stream of the slice, at this address
+    function line_rec head_at(int p, addr_t addr);
       foreach (streams[i]) begin
-        stream_rec stream;
         line_rec head;
-        stream = streams[i];
-        if (!stream.live() || stream.slice != p)
+        if (streams[i].t_end >= 0 || streams[i].slice != p)
           continue;
-        head = next_line(stream, stream.next_out);
-        if (head == null)
-          continue;
-        if (head.addr == addr && !head.in_group && direct == null)
-          direct = head;
-        if (head.in_group && head.addr == addr && direct == null)
-          direct = head;
-        if (head.in_group && after == null) begin
-          line_rec following;
-          following = next_line(stream, head.index + 1);
-          if (following != null && following.addr == addr) begin
-            skipped = head;
-            after = following;
-          end
-        end
+        head = next_line(streams[i], streams[i].next_out);
+        if (head != null && head.addr == addr)
+          return head;
       end
-      if (direct != null) begin
-        if (!borrow_return(direct)) begin
-          fail($sformatf("mesh port %0d sent %s in order before its return", p, describe(direct)));
+      return null;
+    endfunction
+
+    // The line after a stream's next line, when that next line may be the
+    // copy that already left early
+    function line_rec after_early_head(int p, addr_t addr);
+      foreach (streams[i]) begin
+        line_rec head;
+        line_rec following;
+        if (streams[i].t_end >= 0 || streams[i].slice != p)
+          continue;
+        head = next_line(streams[i], streams[i].next_out);
+        if (head == null || !head.in_group)
+          continue;
+        following = next_line(streams[i], head.index + 1);
+        if (following != null && following.addr == addr)
+          return following;
+      end
+      return null;
+    endfunction
+
+    function line_rec take_in_order(int p, addr_t addr, bit poison);
+      line_rec line;
+      line = head_at(p, addr);
+      if (line != null) begin
+        if (!borrow_return(line)) begin
+          fail($sformatf("mesh port %0d sent %s in order before its return", p, describe(line)));
           return null;
         end
-        if (direct.in_group)
-          leave_group(direct);
-        check_poison(p, direct, poison);
-        mark_out(direct, 0);
-        return direct;
+        if (line.in_group)
+          leave_group(line);
+        check_poison(p, line, poison);
+        mark_out(line, 0);
+        return line;
       end
-      if (after != null) begin
-        resolve_group(skipped);
-        if (!borrow_return(after)) begin
-          fail($sformatf("mesh port %0d sent %s in order before its return", p, describe(after)));
+      line = after_early_head(p, addr);
+      if (line != null) begin
+        resolve_group(next_line(line.owner, line.owner.next_out));
+        if (!borrow_return(line)) begin
+          fail($sformatf("mesh port %0d sent %s in order before its return", p, describe(line)));
           return null;
         end
-        check_poison(p, after, poison);
-        mark_out(after, 0);
-        return after;
+        check_poison(p, line, poison);
+        mark_out(line, 0);
+        return line;
       end
       fail($sformatf("mesh port %0d sent %h in order, which is no stream's next line in slice %0d%s", p, addr, p,
                      heads_of(p)));
@@ -903,7 +920,7 @@ package src_model_pkg;
       shown = 0;
       foreach (streams[i]) begin
         line_rec head;
-        if (!streams[i].live() || streams[i].slice != p)
+        if (!(streams[i].t_end < 0) || streams[i].slice != p)
           continue;
         head = next_line(streams[i], streams[i].next_out);
         if (head != null && shown < 6) begin
@@ -920,7 +937,7 @@ package src_model_pkg;
         for (int i = 0; i < copies[addr].size(); i++) begin
           line_rec line;
           line = copies[addr][i];
-          if (line.owner.slice == p && line.owner.live() && !line.left() && !line.in_group && line.t_request >= 0)
+          if (line.owner.slice == p && (line.owner.t_end < 0) && !(line.t_out >= 0) && !line.in_group && line.t_request >= 0)
             candidates.push_back(line);
         end
       end
@@ -949,7 +966,7 @@ package src_model_pkg;
         foreach (candidates[i]) begin
           candidates[i].in_group = 1;
           group.candidates.push_back(candidates[i]);
-          if (candidates[i].returned())
+          if ((candidates[i].t_return >= 0 && !candidates[i].dropped))
             returned_count++;
         end
         if (returned_count == 0)
@@ -1012,7 +1029,7 @@ package src_model_pkg;
       line.out_dmd = dmd;
       stream = line.owner;
       stream.out_count++;
-      while (stream.next_out < stream.length && stream.lines[stream.next_out].left())
+      while (stream.next_out < stream.length && (stream.lines[stream.next_out].t_out >= 0))
         stream.next_out++;
       if (stream.out_count == stream.length) begin
         stream.t_end = now;
@@ -1059,13 +1076,13 @@ package src_model_pkg;
     function void prune();
       for (int p = 0; p < 4; p++)
         for (int i = engaged[p].size() - 1; i >= 0; i--)
-          if (engaged[p][i].left() && engaged[p][i].t_out < now - 200)
+          if ((engaged[p][i].t_out >= 0) && engaged[p][i].t_out < now - 200)
             engaged[p].delete(i);
       check_early_lines(0);
       for (int i = streams.size() - 1; i >= 0; i--) begin
         stream_rec stream;
         stream = streams[i];
-        if (stream.live() || now - stream.t_end < 400)
+        if ((stream.t_end < 0) || now - stream.t_end < 400)
           continue;
         if (stream_has_pending_checks(stream))
           continue;
@@ -1130,52 +1147,44 @@ package src_model_pkg;
 
     // A hit promises the line at a mesh port at or after the lookup, and
     // a slice that surely held it unsent must send its copy early.
-    function bit hit_checked(lookup_rec lookup, bit final_check);
-      bit delivered;
-      bit open;
-      delivered = 0;
-      open = 0;
+    function bit delivered_after(lookup_rec lookup);
       foreach (lookup.copies[i]) begin
-        line_rec line;
-        line = lookup.copies[i];
-        if (line.left() && line.t_out >= lookup.t)
-          delivered = 1;
-        if (line.in_group) begin
-          int index;
-          index = group_of(line);
-          if (index >= 0 && groups[index].t_out >= lookup.t)
-            delivered = 1;
-          open = 1;
-        end
-        if (!line.left() && line.owner.live())
-          open = 1;
+        int index;
+        if (lookup.copies[i].t_out >= lookup.t)
+          return 1;
+        index = group_of(lookup.copies[i]);
+        if (index >= 0 && groups[index].t_out >= lookup.t)
+          return 1;
       end
-      for (int p = 0; p < 4; p++) begin
-        bit early;
-        bit slice_open;
-        if (!lookup.need_early[p])
-          continue;
-        early = 0;
-        slice_open = 0;
-        foreach (lookup.copies[i]) begin
-          line_rec line;
-          line = lookup.copies[i];
-          if (line.owner.slice != p)
-            continue;
-          if (line.left() && line.out_dmd && line.t_out >= lookup.t)
-            early = 1;
-          if (line.in_group || (!line.left() && line.owner.live()))
-            slice_open = 1;
-        end
-        if (!early && (final_check || !slice_open)) begin
+      return 0;
+    endfunction
+
+    // Copies of the slice (or of any slice) that may still leave
+    function bit copies_open(lookup_rec lookup, int slice);
+      foreach (lookup.copies[i])
+        if ((slice < 0 || lookup.copies[i].owner.slice == slice) &&
+            (lookup.copies[i].in_group || (lookup.copies[i].t_out < 0 && lookup.copies[i].owner.t_end < 0)))
+          return 1;
+      return 0;
+    endfunction
+
+    function bit early_in_slice(lookup_rec lookup, int slice);
+      foreach (lookup.copies[i])
+        if (lookup.copies[i].owner.slice == slice && lookup.copies[i].t_out >= lookup.t && lookup.copies[i].out_dmd)
+          return 1;
+      return 0;
+    endfunction
+
+    function bit hit_checked(lookup_rec lookup, bit final_check);
+      for (int p = 0; p < 4; p++)
+        if (lookup.need_early[p] && !early_in_slice(lookup, p) && (final_check || !copies_open(lookup, p))) begin
           fail($sformatf("lookup %h at cycle %0d was a hit on a line slice %0d held, but no copy left early", lookup.addr,
                          lookup.t, p));
           lookup.need_early[p] = 0;
         end
-      end
-      if (delivered)
+      if (delivered_after(lookup))
         return 1;
-      if (open && !final_check)
+      if (!final_check && copies_open(lookup, -1))
         return 0;
       fail($sformatf("lookup %h at cycle %0d was answered hit, but the line never reached a mesh port after it",
                      lookup.addr, lookup.t));
@@ -1196,7 +1205,7 @@ package src_model_pkg;
         stream_rec stream;
         line_rec head;
         stream = streams[i];
-        if (!stream.live() || stream.stuck)
+        if (!(stream.t_end < 0) || stream.stuck)
           continue;
         head = next_line(stream, stream.next_out);
         fail($sformatf("stream %0d (base %h stride %0d length %0d, slice %0d) did not complete: %0d of %0d lines left; next %s",
