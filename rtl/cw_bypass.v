@@ -57,8 +57,7 @@ module cw_bypass #(
 
   wire [11:0] span = release_steps * mag;
   wire        neg = |(release_slot & stride_neg);
-  wire [46:0] addr_wide = {base, 1'b1} + {({34'd0, span} ^ {46{~neg}}), ~neg};
-  wire [45:0] addr = addr_wide[46:1];
+  wire [45:0] addr = base + ({34'd0, span} ^ {46{~neg}}) + {45'd0, ~neg};
 
   always @(posedge clk) begin
     if (rst) begin

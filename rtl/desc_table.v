@@ -101,26 +101,28 @@ module desc_table #(
   wire [ENTRIES-1:0]    lap_q;
   wire [ENTRIES*6-1:0]  index_q;
 
-  // stride decode for the install
-  wire       install_neg = install_stride[7];
-  wire [7:0] install_abs = install_neg ? (8'd0 - install_stride) : install_stride;
-  wire [11:0] install_wide = {4'd0, install_abs};
-  reg  [2:0] install_exp;
-  reg  [3:1] install_odd;
-  reg  [3:0] install_inv;
+  // Stride decode for the install, from the signed stride: the trailing
+  // zeros and the odd part modulo 16 agree with those of the magnitude up to
+  // sign, and the inverse of -x is -(inverse of x).
+  wire        install_neg = install_stride[7];
+  wire [6:0]  install_abs = install_neg ? (7'd0 - install_stride[6:0]) : install_stride[6:0];
+  wire [11:0] install_wide = {{4{install_stride[7]}}, install_stride};
+  reg  [2:0]  install_exp;
+  reg  [3:1]  install_odd;
+  reg  [3:0]  install_odd_inv;
 
   always @(*) begin
-    if (install_abs[0])
+    if (install_stride[0])
       install_exp = 3'd0;
-    else if (install_abs[1])
+    else if (install_stride[1])
       install_exp = 3'd1;
-    else if (install_abs[2])
+    else if (install_stride[2])
       install_exp = 3'd2;
-    else if (install_abs[3])
+    else if (install_stride[3])
       install_exp = 3'd3;
-    else if (install_abs[4])
+    else if (install_stride[4])
       install_exp = 3'd4;
-    else if (install_abs[5])
+    else if (install_stride[5])
       install_exp = 3'd5;
     else
       install_exp = 3'd6;
@@ -130,19 +132,21 @@ module desc_table #(
     install_odd = install_wide[{1'b0, install_exp} + 4'd1 +: 3];
   end
 
-  // inverse of the odd part modulo 16
+  // inverse of an odd number modulo 16
   always @(*) begin
     case (install_odd)
-      3'd0:    install_inv = 4'd1;
-      3'd1:    install_inv = 4'd11;
-      3'd2:    install_inv = 4'd13;
-      3'd3:    install_inv = 4'd7;
-      3'd4:    install_inv = 4'd9;
-      3'd5:    install_inv = 4'd3;
-      3'd6:    install_inv = 4'd5;
-      default: install_inv = 4'd15;
+      3'd0:    install_odd_inv = 4'd1;
+      3'd1:    install_odd_inv = 4'd11;
+      3'd2:    install_odd_inv = 4'd13;
+      3'd3:    install_odd_inv = 4'd7;
+      3'd4:    install_odd_inv = 4'd9;
+      3'd5:    install_odd_inv = 4'd3;
+      3'd6:    install_odd_inv = 4'd5;
+      default: install_odd_inv = 4'd15;
     endcase
   end
+
+  wire [3:0] install_inv = install_neg ? (4'd0 - install_odd_inv) : install_odd_inv;
 
   // slot credits and install slot
   wire [STREAMS-1:0] uncredited = ~live_q & ~credited_q;
@@ -313,7 +317,7 @@ module desc_table #(
 
       always @(posedge stride_clock) begin
         neg <= install_neg;
-        mag <= install_abs[6:0];
+        mag <= install_abs;
         exponent <= install_exp;
         inverse <= install_inv;
       end

@@ -84,7 +84,7 @@ module dmd_match #(
   reg [7:0]             target_line;
 
   wire [STREAMS-1:0]    window_hit;
-  wire [45:0]           lookup_inverse = ~lookup_addr;
+  wire [10:0]           lookup_inverse = ~lookup_addr[10:0];
   wire [45:11]          lookup_high_more = lookup_addr[45:11] + 35'd1;
   wire [45:11]          lookup_high_less = lookup_addr[45:11] - 35'd1;
   wire [STREAMS-1:0]    window_pick;

@@ -9,12 +9,10 @@ module line_pool (
   input  wire       rst,
   input  wire       scan_en,
 
-  // offers, one per bank, the allocation, and its commit a cycle later
+  // offers, one per bank, and the commit of the line taken a cycle earlier
   output reg  [3:0]  offer_valid,
   output reg  [23:0] offer_index,
   output wire [23:0] offer_generation,
-  input  wire        alloc_take,
-  input  wire [1:0]  alloc_bank,
   input  wire        commit_take,
   input  wire [7:0]  commit_line,
   input  wire [5:0]  commit_generation,
@@ -52,13 +50,15 @@ module line_pool (
   reg  [23:0]  pick_generation;
   reg  [23:0]  offer_last;
   wire [255:0] offered;
+  wire [255:0] committed_lines = {255'd0, commit_take} << commit_line;
 
   genvar bank_index;
   generate
     for (bank_index = 0; bank_index < 4; bank_index = bank_index + 1) begin : g_bank
       assign offered[bank_index*64 +: 64] = {63'd0, offer_valid[bank_index]} << offer_index[bank_index*6 +: 6];
 
-      wire [63:0] candidate = free_q[bank_index*64 +: 64] & ~offered[bank_index*64 +: 64];
+      // the line taken in the previous cycle is still marked free until now
+      wire [63:0] candidate = free_q[bank_index*64 +: 64] & ~offered[bank_index*64 +: 64] & ~committed_lines[bank_index*64 +: 64];
 
       lowest_one #(.WIDTH(64)) u_line_pick (
         .request (candidate),
@@ -126,28 +126,26 @@ module line_pool (
     skip_line_q <= skip_line;
   end
 
-  // per-line state
-  wire [3:0] alloc_decode = 4'd1 << alloc_bank;
+  // per-line state, written in the commit cycle: an offer leaves out both
+  // the line offered now and the line taken in the previous cycle, and no
+  // return can come back that early
 
   genvar line;
   generate
     for (line = 0; line < 256; line = line + 1) begin : g_line
-      wire allocated = alloc_take & alloc_decode[line / 64] & offered[line];
+      wire committed = committed_lines[line];
       wire passed = (order_free_q & (order_line_q == line)) | (skip_free_q & (skip_line_q == line));
 
       always @(posedge clk) begin
         if (rst)
           free_q[line] <= 1'b1;
-        else if (allocated)
+        else if (committed)
           free_q[line] <= 1'b0;
         else if (passed)
           free_q[line] <= 1'b1;
       end
 
-      // Generation, clock-gated by reset and the commit. The line is no
-      // longer free from its allocation on, so no offer reads the generation
-      // in between, and no return can come back that early.
-      wire committed = commit_take & (commit_line == line);
+      // generation, clock-gated by reset and the commit
       wire generation_clock;
 
       cell_clock_gate u_generation_gate (

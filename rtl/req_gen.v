@@ -31,10 +31,9 @@ module req_gen #(
   input  wire [23:0]             offer_index,
   input  wire [23:0]             offer_generation,
 
-  // choice, and the bank it allocates from
+  // choice
   output wire                    choose_take,
   output wire [STREAMS-1:0]      choose_slot,
-  output reg  [1:0]              choose_bank,
 
   // commit and write-back
   output reg  [STREAMS-1:0]      commit_pending,
@@ -133,6 +132,9 @@ module req_gen #(
 
   assign choose_take = enable & (|chan_offered);
   assign choose_slot = slot_pick & {STREAMS{choose_take}};
+
+  // the chosen line's bank
+  reg [1:0] choose_bank;
 
   always @(*) begin
     choose_bank = 2'd0;

@@ -181,7 +181,6 @@ module src_slice #(
   wire [3:0]             offer_valid;
   wire [23:0]            offer_index;
   wire [23:0]            offer_generation;
-  wire [1:0]             choose_bank;
 
   desc_table #(.STREAMS(STREAMS)) u_desc_table (
     .clk                (clk),
@@ -333,8 +332,6 @@ module src_slice #(
     .offer_valid        (offer_valid),
     .offer_index        (offer_index),
     .offer_generation   (offer_generation),
-    .alloc_take         (choose_take),
-    .alloc_bank         (choose_bank),
     .commit_take        (commit_take),
     .commit_line        (commit_line),
     .commit_generation  (commit_generation),
@@ -415,7 +412,6 @@ module src_slice #(
     .offer_generation (offer_generation),
     .choose_take      (choose_take),
     .choose_slot      (choose_slot),
-    .choose_bank      (choose_bank),
     .commit_pending   (commit_pending),
     .commit_line      (commit_line),
     .commit_generation (commit_generation),
