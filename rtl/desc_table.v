@@ -1,11 +1,10 @@
-// Stream descriptor table. A slot holds one stream: the sequence numbers of its
-// next line to request and of its head, the address of the next line whose
-// request has been written back, the stride and the lines left to request. Its
-// window of 16 entries, indexed by the low four bits of a sequence number, holds
-// each line's index in its pool bank (bank n mod 4), its state and bit 4 of its
-// sequence number, so a lookup
-// can tell line n from line n + 16. All line-state writes of a cycle land here:
-// request, pass, early release, lookup action and return fill, in that priority.
+// Stream descriptor table. A slot holds one stream: the sequence numbers of
+// its next line to request and of its head, the address of the next line not
+// yet written back, the stride and the lines left to request. Its window of 16
+// entries, indexed by the low four bits of a sequence number, holds each held
+// line's index in bank n mod 4, its state, and bit 4 of its sequence number,
+// which tells line n from line n + 16. Every line-state write of a cycle lands
+// here, by priority per entry: request, pass, early release, lookup, fill.
 module desc_table #(
   parameter STREAMS = 28
 ) (
@@ -85,19 +84,19 @@ module desc_table #(
   localparam [2:0] SENT     = 3'd5;
 
   // slot registers
-  reg [STREAMS-1:0]    live_q;
-  reg [STREAMS-1:0]    credited_q;
+  reg  [STREAMS-1:0]    live_q;
+  reg  [STREAMS-1:0]    credited_q;
+  reg  [STREAMS*5-1:0]  next_seq_q;
+  reg  [STREAMS*5-1:0]  head_seq_q;
   wire [STREAMS*46-1:0] next_addr_q;
   wire [STREAMS*8-1:0]  addr_low_view;
   wire [STREAMS-1:0]    neg_q;
   wire [STREAMS*7-1:0]  mag_q;
   wire [STREAMS*3-1:0]  exp_q;
   wire [STREAMS*4-1:0]  inv_q;
-  reg [STREAMS*5-1:0]  next_seq_q;
-  reg [STREAMS*5-1:0]  head_seq_q;
 
   // window registers
-  reg [ENTRIES*3-1:0]  state_q;
+  reg  [ENTRIES*3-1:0]  state_q;
   wire [ENTRIES-1:0]    lap_q;
   wire [ENTRIES*6-1:0]  index_q;
 
@@ -176,8 +175,7 @@ module desc_table #(
   // Head flags, registered so that the release arbiter starts from flops.
   // They follow the state registers of the head and the entry after it, so a
   // line filled or sent early shows at the head one cycle late; only a lookup
-  // that queues a filled head line must clear the flag at once. The pool line
-  // of sequence number n is in bank n mod 4.
+  // that queues a filled head line must clear the flag at once.
   reg  [STREAMS-1:0] head_sent;
   wire [STREAMS-1:0] skip_slot;
   wire [STREAMS-1:0] pass;
@@ -341,7 +339,6 @@ module desc_table #(
       // The low address byte and the line count move in the commit cycle, so
       // the choice sees them as they will be after a commit in progress; the
       // byte one stride further is kept ready for that.
-
       assign addr_low_view[slot*8 +: 8] = commit_slot[slot] ? low_after : low;
       assign lines_waiting[slot] = commit_slot[slot] ? (left != 16'd1) : (left != 16'd0);
       assign room[slot] = (next_seq_q[slot*5 +: 5] - head_seq_q[slot*5 +: 5]) != 5'd16;
@@ -361,7 +358,7 @@ module desc_table #(
 
       wire [2:0] state = state_q[entry*3 +: 3];
       wire       waiting = (state == PENDING) | (state == PROMOTED);
-      wire       choose_write = commit_slot[SLOT] & last_decode[entry];
+      wire       commit_write = commit_slot[SLOT] & last_decode[entry];
       wire       pass_write = pass[SLOT] & head_decode[entry];
       wire       early_write = early_take & early_slot[SLOT] & early_decode[POSITION];
       wire       lookup_here = lookup_found & lookup_slot[SLOT] & lookup_decode[POSITION];
@@ -382,7 +379,7 @@ module desc_table #(
       assign sent_next[entry] = state == SENT;
 
       always @(*) begin
-        if (choose_write)
+        if (commit_write)
           state_next = PENDING;
         else if (pass_write)
           state_next = EMPTY;
@@ -412,7 +409,7 @@ module desc_table #(
 
       cell_clock_gate u_index_gate (
         .clk         (clk),
-        .enable      (choose_write),
+        .enable      (commit_write),
         .test_enable (scan_en),
         .gclk        (index_clock)
       );

@@ -1,11 +1,10 @@
-// Demand lookup against every live slot. A slot holds line next - m for
-// m = 0 to 16 strides behind its next written-back request, so the first stage
-// takes the 46-bit difference from that address (sign-folded by the stride)
-// and m modulo 16 from the low bits of the quotient, by the inverse of the
-// stride's odd part; the second checks m strides against the difference. The
-// third stage compares the sequence number with the window as it stands and
-// picks the lowest slot; the fourth reads the line's state after this cycle's
-// fill and release and decides the answer and the action.
+// Demand lookup against every live slot. A slot holds the lines m = 0 to 16
+// strides behind its next written-back address, so the first stage takes the
+// distance from that address and m modulo 16 from the inverse of the stride's
+// odd part, and the second checks m strides against the distance in full. The
+// third stage compares the line's sequence number with the window as it stands
+// and picks the lowest slot; the fourth reads the line's state after this
+// cycle's fill and release and decides the answer and the action.
 module dmd_match #(
   parameter STREAMS = 28
 ) (
@@ -217,12 +216,11 @@ module dmd_match #(
     current = 3'd0;
     head_position = 4'd0;
     for (slot_scan = 0; slot_scan < STREAMS; slot_scan = slot_scan + 1) begin
-      if (target_slot[slot_scan]) begin
+      if (target_slot[slot_scan])
         head_position = head_position | head_sequence[slot_scan*5 +: 4];
-        for (position_scan = 0; position_scan < 16; position_scan = position_scan + 1) begin
-          if (target_position[position_scan])
-            current = current | entry_state[(slot_scan*16 + position_scan)*3 +: 3];
-        end
+      for (position_scan = 0; position_scan < 16; position_scan = position_scan + 1) begin
+        if (target_slot[slot_scan] && target_position[position_scan])
+          current = current | entry_state[(slot_scan*16 + position_scan)*3 +: 3];
       end
     end
   end
