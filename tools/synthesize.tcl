@@ -33,7 +33,10 @@ set_design_rules -same_polarity
 read_rtl -top $level {*}$boxes {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize
+# inner stages beside the netlist, which guide the equivalence check and leave the netlist as it is
+set stages [file join [file dirname $netlist] stages]
+file delete -force $stages
+synthesize -stages $stages
 report_results
 report_cell_usage
 write_netlist $netlist

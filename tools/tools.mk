@@ -11,3 +11,7 @@ LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 
 # pictures: OpenROAD from DEF, with no display
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
+
+# equivalence of a placed netlist to the RTL: eqcheck, with the reference and job file of
+# tools/reference.tcl
+EQUIVALENCE = tools/equivalence.sh
