@@ -10,7 +10,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 
 LEVELS := src_slice jujube_src
 
-.PHONY: all synth synth-slice synth-top place place-slice place-top check-floorplan pictures clean FORCE
+.PHONY: all synth synth-slice synth-top place place-slice place-top check-floorplan equiv equiv-slice equiv-top pictures clean FORCE
 all: place
 
 synth: synth-slice synth-top
@@ -90,6 +90,13 @@ check-floorplan: build/src_slice/6_detail_place.odb build/jujube_src/6_detail_pl
 	LEVEL=src_slice $(LAYOUT) scripts/check_floorplan.tcl
 	LEVEL=jujube_src $(LAYOUT) scripts/check_floorplan.tcl
 
+# equivalence of the placed netlists to the RTL; NETLIST names another copy for one level
+equiv: equiv-slice equiv-top
+equiv-slice: build/src_slice/6_detail_place.odb
+	$(EQUIVALENCE) src_slice $(or $(NETLIST),build/src_slice/6_detail_place.v) $(RTL_FILES)
+equiv-top: build/jujube_src/6_detail_place.odb
+	$(EQUIVALENCE) jujube_src $(or $(NETLIST),build/jujube_src/6_detail_place.v) $(RTL_FILES)
+
 clean:
 	rm -rf build/src_slice build/jujube_src
 
@@ -103,7 +110,7 @@ MODES := func shift
 .PHONY: check flow-checks gate early signoff-function
 check: signoff-function flow-checks
 
-flow-checks: gate check-floorplan early
+flow-checks: gate check-floorplan early equiv
 
 signoff-function:
 	@mkdir -p build/ci
