@@ -9,6 +9,7 @@ module cw_bypass #(
 ) (
   input  wire                    clk,
   input  wire                    rst,
+  input  wire                    scan_en,
 
   // release chosen in the previous cycle
   input  wire                    release_valid,
@@ -63,17 +64,28 @@ module cw_bypass #(
     if (rst) begin
       rel_valid <= 1'b0;
       rel_dmd <= 1'b0;
+      rel_poison <= 1'b0;
     end
     else begin
       rel_valid <= release_valid & (fill_promoted | ~release_bypass);
       rel_dmd <= release_dmd;
+      rel_poison <= release_bypass ? fill_poison : release_poison;
     end
   end
 
-  always @(posedge clk) begin
+  // the line fields move only with a release, so the outputs hold between lines
+  wire line_clock;
+
+  cell_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (release_valid),
+    .test_enable (scan_en),
+    .gclk        (line_clock)
+  );
+
+  always @(posedge line_clock) begin
     rel_addr <= addr;
     rel_data <= release_bypass ? fill_data : read_data;
-    rel_poison <= release_bypass ? fill_poison : release_poison;
   end
 
 endmodule

@@ -100,52 +100,81 @@ module desc_table #(
   wire [ENTRIES-1:0]    lap_q;
   wire [ENTRIES*6-1:0]  index_q;
 
-  // Stride decode for the install, from the signed stride: the trailing
-  // zeros and the odd part modulo 16 agree with those of the magnitude up to
-  // sign, and the inverse of -x is -(inverse of x).
-  wire        install_neg = install_stride[7];
-  wire [6:0]  install_abs = install_neg ? (7'd0 - install_stride[6:0]) : install_stride[6:0];
-  wire [11:0] install_wide = {{4{install_stride[7]}}, install_stride};
-  reg  [2:0]  install_exp;
-  reg  [3:1]  install_odd;
-  reg  [3:0]  install_odd_inv;
+  // An install is decoded in the cycle after its input register and written
+  // into its slot in the next, so only registers drive the slots. The stride
+  // is decoded from its signed value: the trailing zeros and the odd part
+  // modulo 16 agree with those of the magnitude up to sign, and the inverse
+  // of -x is -(inverse of x).
+  wire        decode_neg = install_stride[7];
+  wire [6:0]  decode_mag = decode_neg ? (7'd0 - install_stride[6:0]) : install_stride[6:0];
+  wire [11:0] decode_wide = {{4{install_stride[7]}}, install_stride};
+  reg  [2:0]  decode_exp;
+  reg  [3:1]  decode_odd;
+  reg  [3:0]  decode_odd_inv;
 
   always @(*) begin
     if (install_stride[0])
-      install_exp = 3'd0;
+      decode_exp = 3'd0;
     else if (install_stride[1])
-      install_exp = 3'd1;
+      decode_exp = 3'd1;
     else if (install_stride[2])
-      install_exp = 3'd2;
+      decode_exp = 3'd2;
     else if (install_stride[3])
-      install_exp = 3'd3;
+      decode_exp = 3'd3;
     else if (install_stride[4])
-      install_exp = 3'd4;
+      decode_exp = 3'd4;
     else if (install_stride[5])
-      install_exp = 3'd5;
+      decode_exp = 3'd5;
     else
-      install_exp = 3'd6;
+      decode_exp = 3'd6;
   end
 
   always @(*) begin
-    install_odd = install_wide[{1'b0, install_exp} + 4'd1 +: 3];
+    decode_odd = decode_wide[{1'b0, decode_exp} + 4'd1 +: 3];
   end
 
   // inverse of an odd number modulo 16
   always @(*) begin
-    case (install_odd)
-      3'd0:    install_odd_inv = 4'd1;
-      3'd1:    install_odd_inv = 4'd11;
-      3'd2:    install_odd_inv = 4'd13;
-      3'd3:    install_odd_inv = 4'd7;
-      3'd4:    install_odd_inv = 4'd9;
-      3'd5:    install_odd_inv = 4'd3;
-      3'd6:    install_odd_inv = 4'd5;
-      default: install_odd_inv = 4'd15;
+    case (decode_odd)
+      3'd0:    decode_odd_inv = 4'd1;
+      3'd1:    decode_odd_inv = 4'd11;
+      3'd2:    decode_odd_inv = 4'd13;
+      3'd3:    decode_odd_inv = 4'd7;
+      3'd4:    decode_odd_inv = 4'd9;
+      3'd5:    decode_odd_inv = 4'd3;
+      3'd6:    decode_odd_inv = 4'd5;
+      default: decode_odd_inv = 4'd15;
     endcase
   end
 
-  wire [3:0] install_inv = install_neg ? (4'd0 - install_odd_inv) : install_odd_inv;
+  wire [3:0] decode_inv = decode_neg ? (4'd0 - decode_odd_inv) : decode_odd_inv;
+
+  // decoded install
+  reg        held_valid;
+  reg [45:0] held_base;
+  reg [7:0]  held_stride;
+  reg [15:0] held_length;
+  reg        held_neg;
+  reg [6:0]  held_mag;
+  reg [2:0]  held_exp;
+  reg [3:0]  held_inv;
+
+  always @(posedge clk) begin
+    if (rst)
+      held_valid <= 1'b0;
+    else
+      held_valid <= install_valid;
+  end
+
+  always @(posedge clk) begin
+    held_base <= install_base;
+    held_stride <= install_stride;
+    held_length <= install_length;
+    held_neg <= decode_neg;
+    held_mag <= decode_mag;
+    held_exp <= decode_exp;
+    held_inv <= decode_inv;
+  end
 
   // slot credits and install slot
   wire [STREAMS-1:0] uncredited = ~live_q & ~credited_q;
@@ -163,7 +192,7 @@ module desc_table #(
     .grant   (install_pick)
   );
 
-  assign install_slot = install_pick & {STREAMS{install_valid}};
+  assign install_slot = install_pick & {STREAMS{held_valid}};
 
   always @(posedge clk) begin
     if (rst)
@@ -314,20 +343,20 @@ module desc_table #(
       reg [15:0] left;
 
       always @(posedge stride_clock) begin
-        neg <= install_neg;
-        mag <= install_abs;
-        exponent <= install_exp;
-        inverse <= install_inv;
+        neg <= held_neg;
+        mag <= held_mag;
+        exponent <= held_exp;
+        inverse <= held_inv;
       end
 
       always @(posedge addr_clock) begin
-        addr <= install_slot[slot] ? install_base : writeback_addr;
+        addr <= install_slot[slot] ? held_base : writeback_addr;
       end
 
       always @(posedge count_clock) begin
-        low <= install_slot[slot] ? install_base[7:0] : low_after;
-        low_after <= install_slot[slot] ? (install_base[7:0] + install_stride) : (low_after + stride_low);
-        left <= install_slot[slot] ? install_length : left - 16'd1;
+        low <= install_slot[slot] ? held_base[7:0] : low_after;
+        low_after <= install_slot[slot] ? (held_base[7:0] + held_stride) : (low_after + stride_low);
+        left <= install_slot[slot] ? held_length : left - 16'd1;
       end
 
       assign neg_q[slot] = neg;

@@ -43,22 +43,25 @@ module line_pool (
   reg [255:0]  poison_q;
   wire [1535:0] generation_q;
 
-  // Next offer per bank: its lowest free line, leaving out the line offered
-  // now, so an offer that is not taken is not made twice in a row.
+  // Next offer per bank: its lowest free line, leaving out the lines offered
+  // now and in the cycle before. A line taken is marked not free only in its
+  // commit cycle, one cycle after it was offered, so the second one covers it;
+  // a bank with two free lines offers one every other cycle.
   wire [255:0] line_pick;
   reg  [23:0]  pick_index;
-  reg  [23:0]  pick_generation;
-  reg  [23:0]  offer_last;
+  reg  [3:0]   previous_valid;
+  reg  [23:0]  previous_index;
   wire [255:0] offered;
-  wire [255:0] committed_lines = {255'd0, commit_take} << commit_line;
+  wire [255:0] offered_before;
+  wire [3:0]   commit_bank = {4{commit_take}} & (4'd1 << commit_line[7:6]);
 
   genvar bank_index;
   generate
     for (bank_index = 0; bank_index < 4; bank_index = bank_index + 1) begin : g_bank
       assign offered[bank_index*64 +: 64] = {63'd0, offer_valid[bank_index]} << offer_index[bank_index*6 +: 6];
+      assign offered_before[bank_index*64 +: 64] = {63'd0, previous_valid[bank_index]} << previous_index[bank_index*6 +: 6];
 
-      // the line taken in the previous cycle is still marked free until now
-      wire [63:0] candidate = free_q[bank_index*64 +: 64] & ~offered[bank_index*64 +: 64] & ~committed_lines[bank_index*64 +: 64];
+      wire [63:0] candidate = free_q[bank_index*64 +: 64] & ~offered[bank_index*64 +: 64] & ~offered_before[bank_index*64 +: 64];
 
       lowest_one #(.WIDTH(64)) u_line_pick (
         .request (candidate),
@@ -75,15 +78,18 @@ module line_pool (
       always @(posedge clk) begin
         if (rst) begin
           offer_index[bank_index*6 +: 6] <= 6'd0;
-          offer_last[bank_index*6 +: 6] <= 6'd0;
+          previous_valid[bank_index] <= 1'b0;
+          previous_index[bank_index*6 +: 6] <= 6'd0;
         end
         else begin
           offer_index[bank_index*6 +: 6] <= pick_index[bank_index*6 +: 6];
-          offer_last[bank_index*6 +: 6] <= pick_generation[bank_index*6 +: 6];
+          previous_valid[bank_index] <= offer_valid[bank_index];
+          previous_index[bank_index*6 +: 6] <= offer_index[bank_index*6 +: 6];
         end
       end
 
-      assign offer_generation[bank_index*6 +: 6] = offer_last[bank_index*6 +: 6] + 6'd1;
+      // the generation that the offered line would take
+      assign offer_generation[bank_index*6 +: 6] = generation_q[(bank_index*64 + offer_index[bank_index*6 +: 6])*6 +: 6] + 6'd1;
     end
   endgenerate
 
@@ -93,12 +99,9 @@ module line_pool (
   always @(*) begin
     for (bank_scan = 0; bank_scan < 4; bank_scan = bank_scan + 1) begin
       pick_index[bank_scan*6 +: 6] = 6'd0;
-      pick_generation[bank_scan*6 +: 6] = 6'd0;
       for (line_scan = 0; line_scan < 64; line_scan = line_scan + 1) begin
-        if (line_pick[bank_scan*64 + line_scan]) begin
+        if (line_pick[bank_scan*64 + line_scan])
           pick_index[bank_scan*6 +: 6] = pick_index[bank_scan*6 +: 6] | line_scan[5:0];
-          pick_generation[bank_scan*6 +: 6] = pick_generation[bank_scan*6 +: 6] | generation_q[(bank_scan*64 + line_scan)*6 +: 6];
-        end
       end
     end
   end
@@ -126,14 +129,14 @@ module line_pool (
     skip_line_q <= skip_line;
   end
 
-  // per-line state, written in the commit cycle: an offer leaves out both
-  // the line offered now and the line taken in the previous cycle, and no
-  // return can come back that early
+  // per-line state, written in the commit cycle; no return can come back
+  // that early
 
   genvar line;
   generate
     for (line = 0; line < 256; line = line + 1) begin : g_line
-      wire committed = committed_lines[line];
+      // the line taken is the one its bank offered in the cycle before
+      wire committed = commit_bank[line / 64] & offered_before[line];
       wire passed = (order_free_q & (order_line_q == line)) | (skip_free_q & (skip_line_q == line));
 
       always @(posedge clk) begin

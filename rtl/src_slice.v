@@ -354,6 +354,7 @@ module src_slice #(
   stream_buf u_stream_buf (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .return_valid (ret_valid_q),
     .return_line  (ret_tag_q[13:6]),
     .return_data  (ret_data_q),
@@ -371,6 +372,7 @@ module src_slice #(
   cw_bypass #(.STREAMS(STREAMS)) u_cw_bypass (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .release_valid    (release_valid),
     .release_bypass   (release_bypass),
     .release_dmd      (release_dmd),

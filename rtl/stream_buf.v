@@ -6,6 +6,7 @@
 module stream_buf (
   input  wire         clk,
   input  wire         rst,
+  input  wire         scan_en,
 
   // return in its check cycle
   input  wire         return_valid,
@@ -37,8 +38,21 @@ module stream_buf (
   always @(posedge clk) begin
     fill_line <= return_line;
     fill_bank <= return_line[7:6];
-    fill_data <= return_data;
     read_bank <= read_line[7:6];
+  end
+
+  // the line data moves only with a return
+  wire data_clock;
+
+  cell_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (return_valid),
+    .test_enable (scan_en),
+    .gclk        (data_clock)
+  );
+
+  always @(posedge data_clock) begin
+    fill_data <= return_data;
   end
 
   wire [2047:0] bank_data;
