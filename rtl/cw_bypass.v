@@ -1,9 +1,8 @@
 // Release output stage. A promoted return is copied from the stream buffer's
-// fill register straight to the output, and any other line comes from the
-// SRAM read of the previous cycle. A bypass that the fill does not confirm (a
-// stray return) is dropped here. The line address is rebuilt from its stream:
-// the next written-back address less the strides between the two, counted by
-// the arbiter.
+// fill register to the output, any other line comes from the previous cycle's
+// SRAM read, and a bypass that its fill does not confirm (a stray return) is
+// dropped. The line address is rebuilt from its stream: the next written-back
+// address less the strides between the two, as counted by the arbiter.
 module cw_bypass #(
   parameter STREAMS = 28
 ) (

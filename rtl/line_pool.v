@@ -1,9 +1,9 @@
-// Pool of 256 stream-buffer lines in four banks of 64. A line of sequence
-// number n is always taken from bank n mod 4, so a stream's lines spread over
-// the banks and a window entry keeps only the index within the bank. Each
-// line has a free bit, a 6-bit generation that counts its allocations and the
-// poison bit of its return. Each bank offers a free line found a cycle ahead.
-// A return's generation is checked in the cycle before its fill.
+// Pool of 256 stream-buffer lines in four banks of 64, with a free bit, a
+// 6-bit generation that counts allocations and the return's poison bit per
+// line. Line n of a stream always comes from bank n mod 4, so a stream's lines
+// spread over the banks and a window entry keeps only the index in the bank;
+// each bank offers a free line found a cycle ahead. A return's generation is
+// checked in the cycle before its fill.
 module line_pool (
   input  wire       clk,
   input  wire       rst,

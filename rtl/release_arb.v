@@ -1,9 +1,9 @@
-// Release arbiter: one line per cycle to the mesh port. A promoted return goes
-// first, by the bypass; then an early line (a demand hit on a filled line, or a
-// promoted line that found no credit), then the head line of a stream in
-// round-robin order. SRAM reads avoid the bank that is written in this cycle.
-// The arbiter holds the mesh credits, and an in-order line needs two of them so
-// that the last one stays free for early lines.
+// Release arbiter: one line per cycle to the mesh port, a promoted return by
+// the bypass first, then an early line (a demand hit on a filled line, or a
+// promoted line that found no credit), then a stream's head line in
+// round-robin order. SRAM reads avoid the bank written in the cycle. The
+// arbiter holds the mesh credits, and an in-order line needs two of them so
+// that the last one stays for early lines.
 module release_arb #(
   parameter STREAMS = 28
 ) (

@@ -1,8 +1,8 @@
 // Stream buffer: four banks of 64 lines, each bank a pair of 64 x 256 SRAMs
-// holding the low and high halves of a line. A return is held for one cycle
-// while its generation is checked, and is written in its fill cycle only if
-// it names a waiting line. The bypass reads the same register. The release
-// arbiter never reads the bank of the line in the register.
+// holding the low and high halves of a line. A return waits one cycle in a
+// register, which the bypass also reads, while its generation is checked, and
+// is written in its fill cycle only if it names a waiting line. The release
+// arbiter never reads the bank of the line in that register.
 module stream_buf (
   input  wire         clk,
   input  wire         rst,
