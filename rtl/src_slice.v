@@ -3,7 +3,7 @@
 // port is registered here. A return, a release and a lookup meet in one
 // line-state stage per cycle, in that order, inside the descriptor table.
 module src_slice #(
-  parameter STREAMS = 28
+  parameter STREAMS = 23
 ) (
   // clocks, resets, test
   input  wire         clk,
