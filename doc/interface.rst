@@ -25,7 +25,7 @@ Each install is given to one of the four slices, and that slice's lines leave
 on the mesh port with the slice's number (slice ``s`` owns ``meshs_*``). Lines
 of one stream leave in stream order, except lines that leave early for a
 demand lookup (``meshP_dmd`` = 1). Lines of different streams interleave
-freely. A stream ends when its last line has left, and its slot is then free
+freely: in-order lines of a slice's streams take turns in round-robin order. A stream ends when its last line has left, and its slot is then free
 for a new install.
 
 Every line that leaves carries the data and poison bit of its own return.
@@ -106,9 +106,15 @@ cycle of the lookup, so the home agent can drop its DRAM read. A miss promises
 nothing, and the home agent reads DRAM. A missed line can still leave later in
 stream order with ``meshP_dmd`` = 0.
 
-Each slice keeps at most 8 lines queued for early release and at most 8
-promoted lines. A lookup that would need a ninth answers miss and changes
-nothing.
+A stream holds a line, for the purpose of lookups, from the cycle in which
+the line's request appears at a ``reqC`` port. A lookup taken in that cycle or
+later is compared with it.
+
+Each slice keeps at most 8 promoted lines that wait for their return, and at
+most 16 lines queued for early release (filled lines hit by a lookup, and
+promoted lines whose return found no mesh credit). A lookup that would need a
+ninth promoted line or a seventeenth queued line answers miss and changes
+nothing. Queued lines leave lowest entry first.
 
 Requests
 ~~~~~~~~
@@ -268,15 +274,17 @@ Case                                           Outcome
 =============================================  ===============================================
 lookup and its line's return, same cycle       filled hit: the line leaves early from the
                                                stream buffer
-lookup and its line's in-order release,        hit, and nothing more is sent: the in-order
-same cycle                                     copy (``meshP_dmd`` = 0) is the delivery
+lookup and any release of its line in the      hit, and nothing more is sent: the copy that
+same cycle (in order, bypass or early)         leaves in that cycle is the delivery
 lookup after its line left early or in order   miss
 lookup and a promotion by an earlier lookup    hit, nothing more
 two lookups for one line, any spacing          each is answered by the table above, in order;
                                                the line leaves once per holding stream
-lookup and a slot being reinstalled            the lookup is compared with the stream that
-                                               holds the slot when it reaches the line-state
-                                               stage; a line of the old stream misses
+lookup and a slot being reinstalled            a lookup inside the slice while its slot is
+                                               reinstalled misses, for lines of the old and
+                                               of the new stream alike
+lookup in the cycle in which its stream skips  miss; the line has already left once and its
+its sent line and frees the pool line          pool line is freed once
 line held by two streams                       one answer; in each slice the lowest-numbered
                                                matching slot acts, other holders release the
                                                line in their own stream order
