@@ -15,3 +15,6 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exi
 # equivalence of a placed netlist to the RTL: eqcheck, with the reference and job file of
 # tools/reference.tcl
 EQUIVALENCE = tools/equivalence.sh
+
+# GDS of a routed level: KLayout, with scripts/merge_gds.py
+GDS_MERGE = klayout -zz -r
