@@ -28,7 +28,7 @@ foreach inst $srams {
     }
     set column [expr {$half eq "low" ? 0 : 1}]
     set x [expr {$core_margin + $column * ($sram_width + $column_gap)}]
-    set y [expr {$core_margin + $stack_margin + $bank * $sram_height}]
+    set y [expr {$core_margin + $stack_margin + ($bank - 1.5) * $bank_gap + $bank * $sram_height}]
     place_macro -macro_name $name -location [list $x $y] -orientation MY
     $inst setPlacementStatus FIRM
 }

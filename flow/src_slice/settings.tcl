@@ -14,6 +14,10 @@ set site_width 0.054
 set core_margin 1.08
 set stack_margin 5.4
 set column_gap 17.28
+# SRAMs in a column stand apart by this much, the stack staying centred: the lowest pin
+# (rd_out[0]) lies 0.048 um above the SRAM's edge, and the M4 obstruction of the SRAM
+# below it asks 0.072 um of a wire there.
+set bank_gap 0.108
 set sram_halo {1.08 1.08}
 
 proc snap {value step} { expr {ceil($value / $step - 1e-9) * $step} }
