@@ -60,17 +60,23 @@ package home_agent_pkg;
       return planned.size() == 0 && !valid;
     endfunction
 
-    // Lines near a live stream's release point, lines just sent, and
-    // addresses that no stream holds
+    // Lines that a live stream holds, lines near its release point, lines
+    // just sent, and addresses that no stream holds
     function addr_t pick_address();
       int choice;
       choice = random.below(100);
-      if (choice < 60 && model.streams.size() > 0) begin
+      if (choice < 65 && model.streams.size() > 0) begin
         stream_rec stream;
-        int index;
         stream = model.streams[random.below(model.streams.size())];
-        if ((stream.t_end < 0) && !stream.stuck) begin
-          if (choice < 45)
+        if (stream.t_end < 0 && !stream.stuck) begin
+          line_rec held [$];
+          int index;
+          for (int i = stream.next_out; i < stream.length && i < stream.next_out + 32; i++)
+            if (stream.lines[i].t_request >= 0 && stream.lines[i].t_out < 0)
+              held.push_back(stream.lines[i]);
+          if (choice < 40 && held.size() > 0)
+            return held[random.below(held.size())].addr;
+          if (choice < 50)
             index = stream.next_out + random.below(24);
           else
             index = stream.next_out - 1 - random.below(4);

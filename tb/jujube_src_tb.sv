@@ -634,28 +634,52 @@ module jujube_src_tb;
                            value, low, high));
   endtask
 
-  // Every counter and status bit against the model, with the block quiet
+  // Every counter and status bit against the model, with the block quiet.
+  // The reads go round the ring back to back.
   task automatic check_registers(string when);
+    ring_access reads [$];
+    int low [$];
+    int high [$];
+    string names [$];
     $display("[%0d] register check: %s", cycle, when);
     ring_cycles(30);
-    ring_expect(HEAD_HOP, HEAD_STATUS, {13'd0, 1'b1, model.sticky_reject, model.sticky_collision}, 16'hFFFF,
-                "head STATUS");
-    ring_expect(HEAD_HOP, HEAD_RET_COLLISIONS, 16'(model.ret_collisions), 16'hFFFF, "RET_COLLISIONS");
-    ring_expect(HEAD_HOP, HEAD_INSTALLS, 16'(model.installs), 16'hFFFF, "INSTALLS");
-    ring_expect(HEAD_HOP, HEAD_INS_REJECTS, 16'(model.ins_rejects), 16'hFFFF, "INS_REJECTS");
-    ring_expect(HEAD_HOP, 6, 16'd0, 16'hFFFF, "head register 6");
-    ring_expect(HEAD_HOP, 7, 16'd0, 16'hFFFF, "head register 7");
-    for (int s = 0; s < 4; s++) begin
-      int hop;
-      hop = hop_of(s);
-      ring_expect(hop, SLICE_STATUS, {15'd0, model.sticky_stray[s]}, 16'hFFFF, $sformatf("slice %0d STATUS", s));
-      ring_expect(hop, SLICE_RETURNS, 16'(model.returns_taken[s]), 16'hFFFF, $sformatf("slice %0d RETURNS", s));
-      ring_expect(hop, SLICE_RELEASES, 16'(model.releases[s]), 16'hFFFF, $sformatf("slice %0d RELEASES", s));
-      ring_expect_range(hop, SLICE_DMD_HITS, model.dmd_hits_low[s], model.dmd_hits_high[s],
-                        $sformatf("slice %0d DMD_HITS", s));
-      ring_expect(hop, SLICE_STRAY_RETURNS, 16'(model.strays[s]), 16'hFFFF, $sformatf("slice %0d STRAY_RETURNS", s));
-      ring_expect(hop, SLICE_LIVE_STREAMS, 16'(model.stuck_in_slice(s)), 16'hFFFF,
-                  $sformatf("slice %0d LIVE_STREAMS", s));
+    for (int index = 2; index < 8; index++) begin
+      int value;
+      case (index)
+        HEAD_STATUS: value = {13'd0, 1'b1, model.sticky_reject, model.sticky_collision};
+        HEAD_RET_COLLISIONS: value = model.ret_collisions;
+        HEAD_INSTALLS: value = model.installs;
+        HEAD_INS_REJECTS: value = model.ins_rejects;
+        default: value = 0;
+      endcase
+      reads.push_back(ring.start(0, HEAD_HOP, index, 16'd0));
+      low.push_back(value);
+      high.push_back(value);
+      names.push_back($sformatf("head register %0d", index));
+    end
+    for (int s = 0; s < 4; s++)
+      for (int index = 2; index < 8; index++) begin
+        int value;
+        int top;
+        case (index)
+          SLICE_STATUS: value = model.sticky_stray[s];
+          SLICE_RETURNS: value = model.returns_taken[s];
+          SLICE_RELEASES: value = model.releases[s];
+          SLICE_DMD_HITS: value = model.dmd_hits_low[s];
+          SLICE_STRAY_RETURNS: value = model.strays[s];
+          default: value = model.stuck_in_slice(s);
+        endcase
+        top = index == SLICE_DMD_HITS ? model.dmd_hits_high[s] : value;
+        reads.push_back(ring.start(0, hop_of(s), index, 16'd0));
+        low.push_back(value);
+        high.push_back(top);
+        names.push_back($sformatf("slice %0d register %0d", s, index));
+      end
+    foreach (reads[i]) begin
+      ring_wait(reads[i]);
+      if (high[i] - low[i] < 65536 && 16'(reads[i].answer_data - 16'(low[i])) > 16'(high[i] - low[i]))
+        model.fail($sformatf("ring read of %s gave %0d (%h), expected %0d%s (%s)", names[i], reads[i].answer_data,
+                             reads[i].answer_data, low[i], high[i] == low[i] ? "" : $sformatf(" to %0d", high[i]), when));
     end
   endtask
 

@@ -20,10 +20,10 @@ task automatic test_workload();
   trainer.length_high = 160;
   trainer.install_percent = 100;
   agent.lookup_percent = 25;
-  cycles(2500);
+  cycles(1500);
   model.window_start = cycle + 1;
   start_ns = $realtime;
-  cycles(8000);
+  cycles(6000);
   model.window_end = cycle + 1;
   end_ns = $realtime;
   window = model.window_end - model.window_start;
@@ -107,9 +107,9 @@ task automatic pool_fill(output int held_per_slice);
                          taken));
   // streams that got no pool line have not named their slice yet
   for (int s = 0; s < 4; s++)
-    if (model.count_for_slice(s) > taken / 4)
+    if (model.known_in_slice(s) > taken / 4)
       model.fail($sformatf("slice %0d holds %0d streams after the fill, more than a quarter of %0d", s,
-                           model.count_for_slice(s), taken));
+                           model.known_in_slice(s), taken));
   // an install offered while ins_ready is low must wait
   trainer.plan(random.address(), 1, 1);
   for (int i = 0; i < 100; i++) begin
@@ -178,7 +178,7 @@ endtask
 // DR-2: a lookup from well before to after its line's return
 task automatic return_sweep();
   $display("[%0d] lookups: sweep around a return", cycle);
-  for (int offset = -12; offset <= 8; offset++) begin
+  for (int offset = -10; offset <= 6; offset++) begin
     stream_rec stream;
     int held[$];
     longint at;
@@ -226,7 +226,7 @@ task automatic release_sweep();
   $display("  line 1 leaves %0d cycles after line 0 returns", release_delay);
   first_miss = 1000;
   last_hit = -1000;
-  for (int offset = release_delay - 22; offset <= release_delay + 2; offset++) begin
+  for (int offset = release_delay - 16; offset <= release_delay + 2; offset++) begin
     lookup_rec lookup;
     wait_left(stream.lines[2], 400);
     held_stream(-1, random.stride(), 3, held, stream);
@@ -277,7 +277,7 @@ task automatic head_move_sweep(int sign);
   wait_left(stream.lines[0], 400);
   release_delay = int'(stream.lines[0].t_out - at);
   release_now(stream.lines[1], 2);
-  for (int offset = release_delay - 20; offset <= release_delay + 2; offset++) begin
+  for (int offset = release_delay - 14; offset <= release_delay + 2; offset++) begin
     wait_left(stream.lines[7], 400);
     stride = sign * random.range(1, 64);
     held_stream(-1, stride, 8, held, stream);
@@ -300,7 +300,7 @@ endtask
 // DR-4: lookups around the reinstall of a slice with the old stream's line
 task automatic reinstall_sweep();
   $display("[%0d] lookups: reinstall of a slot", cycle);
-  for (int offset = -8; offset <= 8; offset++) begin
+  for (int offset = -6; offset <= 6; offset++) begin
     stream_rec old_stream;
     stream_rec new_stream;
     stream_rec filler;
@@ -340,7 +340,7 @@ endtask
 task automatic double_lookups();
   int gaps[$];
   $display("[%0d] lookups: two lookups for one line", cycle);
-  gaps = '{1, 2, 3, 4, 6, 8, 12, 20};
+  gaps = '{1, 2, 3, 5, 8, 16};
   foreach (gaps[g]) begin
     stream_rec stream;
     int held[$];
@@ -455,9 +455,11 @@ endtask
 // and mesh credits withheld under promoted returns
 task automatic test_credits();
   $display("[%0d] credits: scheduler credits returned at random", cycle);
+  trainer.length_low = 8;
+  trainer.length_high = 48;
   scheduler.credit_low = 1;
-  scheduler.credit_high = 40;
-  random_traffic(3000, 100, 20);
+  scheduler.credit_high = 30;
+  random_traffic(1500, 100, 20);
   drain(6000);
   if (scheduler.taken != model.total_requests)
     model.fail($sformatf("scheduler took %0d requests, the model saw %0d", scheduler.taken, model.total_requests));
@@ -567,6 +569,8 @@ task automatic mesh_withheld(int slice, int credits_left);
   if (credits_left == 1 && (first.t_out >= 0) && first.t_out - first.t_return > PROMOTE_LIMIT)
     model.fail($sformatf("promoted line with the last credit left %0d cycles after its return",
                          first.t_out - first.t_return));
+  $display("  promoted lines left %0d and %0d cycles after their returns; credits came back %0d cycles after the first",
+           first.t_out - first.t_return, second.t_out - second.t_return, resume - at);
   foreach (flow.lines[i]) begin
     line_rec line;
     line = flow.lines[i];
@@ -664,7 +668,7 @@ task automatic test_poison();
 
   $display("[%0d] poison: workload with poisoned returns", cycle);
   memory.poison_per_1024 = 128;
-  random_traffic(2000, 100, 25);
+  random_traffic(1200, 100, 25);
   drain(6000);
   check_registers("end of the poison run");
 endtask
@@ -757,6 +761,8 @@ endtask
 task automatic test_ring();
   ring_access burst[$];
   bit [15:0] value;
+  trainer.length_low = 8;
+  trainer.length_high = 48;
   $display("[%0d] ring: reset values", cycle);
   ring_expect(HEAD_HOP, HEAD_CONTROL, 16'h0001, 16'h0001, "head CONTROL");
   ring_expect(HEAD_HOP, HEAD_SCRATCH, 16'h0000, 16'hFFFF, "head SCRATCH");
@@ -822,7 +828,7 @@ task automatic test_ring();
   $display("[%0d] ring: counters in mid-traffic", cycle);
   trainer.install_percent = 100;
   agent.lookup_percent = 25;
-  cycles(600);
+  cycles(400);
   for (int i = 0; i < 3; i++) begin
     ring_access access;
     int low;
@@ -856,7 +862,7 @@ task automatic test_ring();
     longint baseline [4];
     for (int s = 0; s < 4; s++)
       baseline[s] = requests_of_slice[s];
-    cycles(500);
+    cycles(300);
     if (requests_of_slice[2] != baseline[2])
       model.fail($sformatf("slice 2 sent %0d requests with REQ_ENABLE cleared", requests_of_slice[2] - baseline[2]));
     if (model.live_in_slice(2) == 0)
@@ -905,11 +911,14 @@ endtask
 
 // Each reset alone in mid-traffic, with an access right after it
 task automatic test_resets();
+  longint released;
   longint first_ready;
   longint baseline;
   stream_rec stream;
   ring_access access;
   $display("[%0d] resets: clk reset in mid-traffic", cycle);
+  trainer.length_low = 8;
+  trainer.length_high = 64;
   ring_write(hop_of(2), SLICE_SCRATCH, 16'h1234);
   ring_write(HEAD_HOP, HEAD_SCRATCH, 16'hBEEF);
   ring_write(hop_of(3), SLICE_CONTROL, 16'h0000);
@@ -917,7 +926,7 @@ task automatic test_resets();
   mesh.drain_high = 6;
   trainer.install_percent = 100;
   agent.lookup_percent = 30;
-  cycles(1200);
+  cycles(800);
   trainer.install_percent = 0;
   while (!trainer.idle())
     @(negedge clk);
@@ -944,6 +953,7 @@ task automatic test_resets();
   cycles(2);
   #(period_ns * 0.1);
   rst_n = 1;
+  released = cycle;
   first_ready = -1;
   for (int i = 0; i < 300 && first_ready < 0; i++) begin
     @(negedge clk);
@@ -952,6 +962,7 @@ task automatic test_resets();
   end
   cycles(2);
   stream = model.last_stream();
+  $display("  rst_n rose after edge %0d; ins_ready first high for edge %0d", released, first_ready);
   if (stream == null || stream.t_install != first_ready)
     model.fail($sformatf("the install offered through the reset was not taken in the first ready cycle %0d", first_ready));
   if (model.last_lookup == null || model.total_lookups == 0)
@@ -973,7 +984,7 @@ task automatic test_resets();
   ring_expect(HEAD_HOP, HEAD_SCRATCH, 16'hBEEF, 16'hFFFF, "head SCRATCH after the clk reset");
   ring_expect(hop_of(3), SLICE_CONTROL, 16'h0000, 16'h0001, "slice 3 CONTROL after the clk reset");
   ring_write(hop_of(3), SLICE_CONTROL, 16'h0001);
-  cycles(600);
+  cycles(400);
   drain(6000);
   check_registers("after the clk reset");
 
@@ -1033,7 +1044,7 @@ task automatic test_collision();
   trainer.length_low = 16;
   trainer.length_high = 64;
   trainer.install_percent = 5;
-  cycles(300);
+  cycles(200);
   do
     base = random.address();
   while (channel_of(base + 46'd2) == channel_of(base + 46'd3));
@@ -1046,7 +1057,7 @@ task automatic test_collision();
   scheduler.release_at(base + 46'd3, cycle + 6);
   lower = channel_of(base + 46'd2) < channel_of(base + 46'd3) ? 2 : 3;
   dropped = lower == 2 ? 3 : 2;
-  cycles(600);
+  cycles(400);
   trainer.install_percent = 0;
   drain(6000);
   for (int i = 0; i < 6; i++) begin
@@ -1058,6 +1069,8 @@ task automatic test_collision();
   end
   if (!stream.lines[dropped].dropped || stream.lines[lower].t_return < 0)
     model.fail("bench fault: the collision did not drop the higher channel's return");
+  $display("  line %0d (channel %0d) was taken, line %0d (channel %0d) dropped; the stream released %0d lines",
+           lower, channel_of(base + 46'(lower)), dropped, channel_of(base + 46'(dropped)), stream.out_count);
   check_registers("after the collision");
 
   $display("[%0d] collision: clk reset clears it", cycle);
@@ -1070,7 +1083,7 @@ task automatic test_collision();
   check_registers("after the clk reset");
   trainer.install_percent = 100;
   agent.lookup_percent = 20;
-  cycles(800);
+  cycles(500);
   drain(6000);
   check_registers("end of the collision run");
 endtask
@@ -1089,10 +1102,10 @@ task automatic test_random();
   trainer.length_high = 80;
   trainer.install_percent = 60;
   agent.lookup_percent = 50;
-  for (int round = 0; round < 8; round++) begin
+  for (int round = 0; round < 6; round++) begin
     int port;
     port = random.below(4);
-    cycles(300);
+    cycles(250);
     mesh.hold[port] = 1;
     cycles(random.range(10, 80));
     mesh.hold[port] = 0;

@@ -245,6 +245,9 @@ package src_model_pkg;
     int total_requests;
     int total_lookups;
     int total_hits;
+    int judged_hit_needed;
+    int judged_miss_needed;
+    int judged_either;
     lookup_rec last_lookup;
 
     // kept across resets
@@ -718,9 +721,22 @@ package src_model_pkg;
       return count;
     endfunction
 
+    function bit any_slice_must_hit(lookup_rec lookup);
+      for (int p = 0; p < 4; p++)
+        if (slice_must_hit(lookup, p))
+          return 1;
+      return 0;
+    endfunction
+
     function void judge(lookup_rec lookup);
       int slices;
       lookup.judged = 1;
+      if (every_copy_gone(lookup))
+        judged_miss_needed++;
+      else if (any_slice_must_hit(lookup))
+        judged_hit_needed++;
+      else
+        judged_either++;
       if (lookup.hit && every_copy_gone(lookup))
         fail($sformatf("lookup %h at cycle %0d answered hit, but %s", lookup.addr, lookup.t,
                        lookup.copies.size() == 0 ? "no stream holds the line" : "every copy had already left"));
@@ -1194,6 +1210,8 @@ package src_model_pkg;
     // End of a run, after the drain
     function void final_checks();
       judge_due(1);
+      $display("lookups: %0d answered, %0d hits; %0d had to hit, %0d had to miss, %0d could go either way",
+               total_lookups, total_hits, judged_hit_needed, judged_miss_needed, judged_either);
       if (unanswered.size() != 0)
         fail($sformatf("%0d lookups never answered", unanswered.size()));
       foreach (judged_hits[i])
@@ -1214,11 +1232,12 @@ package src_model_pkg;
       end
     endfunction
 
-    function int count_for_slice(int slice);
+    // Live streams that have named their slice by a request
+    function int known_in_slice(int slice);
       int count;
       count = 0;
       foreach (streams[i])
-        if (streams[i].slice == slice)
+        if (streams[i].t_end < 0 && streams[i].slice == slice)
           count++;
       return count;
     endfunction
