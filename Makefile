@@ -11,6 +11,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 LEVELS := src_slice jujube_src
 
 .PHONY: all synth synth-slice synth-top place place-slice place-top check-floorplan equiv equiv-slice equiv-top pictures clean FORCE
+.PHONY: route route-slice route-top
 all: place
 
 synth: synth-slice synth-top
@@ -65,6 +66,26 @@ STAGE_PAIRS := 1_floorplan:2_grid 2_grid:3_scan 3_scan:4_global_place 4_global_p
 $(foreach level,$(LEVELS),$(foreach pair,$(STAGE_PAIRS),$(eval $(call stage_rules,$(level),$(word 2,$(subst :, ,$(pair))),build/$(level)/$(word 1,$(subst :, ,$(pair))).odb))))
 
 build/%/6_detail_place.def: build/%/6_detail_place.odb
+	@test -f $@
+
+# clock tree, global and detailed routing and fillers, timed at SS and FF
+route: route-slice route-top
+route-slice: build/src_slice/10_finish.def
+route-top: build/jujube_src/10_finish.def
+
+route_common = $(call flow_common,$(1)) flow/corners.tcl flow/$(1)/route_settings.tcl
+define route_stage_rules
+build/$(1)/$(2).sum: $(3) $(call stage_script,$(1),$(2)) $(call route_common,$(1)) \
+		$(call macro_files,$(1),lef|lib_SS|lib_FF) $(call sdc_files,$(1)) FORCE
+	$$(write_sum)
+
+build/$(1)/$(2).odb: build/$(1)/$(2).sum
+	$(call run_stage,$(1),$(2)) > /dev/null || { tail -20 build/$(1)/$(2).log; exit 1; }
+endef
+ROUTE_PAIRS := 6_detail_place:7_cts 7_cts:8_global_route 8_global_route:9_detail_route 9_detail_route:10_finish
+$(foreach level,$(LEVELS),$(foreach pair,$(ROUTE_PAIRS),$(eval $(call route_stage_rules,$(level),$(word 2,$(subst :, ,$(pair))),build/$(level)/$(word 1,$(subst :, ,$(pair))).odb))))
+
+build/%/10_finish.def build/%/10_finish.v: build/%/10_finish.odb
 	@test -f $@
 
 # slice views for the top, from the placed slice

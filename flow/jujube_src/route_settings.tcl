@@ -1,0 +1,9 @@
+# clock tree
+set clock_skew 20
+set hold_margin 0
+
+# global route
+set routing_adjustment {M2-M7 0.25}
+
+# detailed route: a run that has not closed in this many seconds is stopped
+set route_time_limit 3600
