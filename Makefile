@@ -11,7 +11,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 LEVELS := src_slice jujube_src
 
 .PHONY: all synth synth-slice synth-top place place-slice place-top check-floorplan equiv equiv-slice equiv-top pictures clean FORCE
-.PHONY: route route-slice route-top
+.PHONY: route route-slice route-top views
 all: place
 
 synth: synth-slice synth-top
@@ -87,6 +87,20 @@ $(foreach level,$(LEVELS),$(foreach pair,$(ROUTE_PAIRS),$(eval $(call route_stag
 
 build/%/10_finish.def build/%/10_finish.v: build/%/10_finish.odb
 	@test -f $@
+
+# hand-off views of the routed slice, one corner a session; the top reads them by the macro list
+SLICE_VIEWS := $(addprefix build/src_slice/views/src_slice,.lef .v .sdc $(foreach corner,SS FF TT,_$(corner).lib _$(corner).spef))
+views: $(SLICE_VIEWS)
+
+build/src_slice/views.sum: build/src_slice/10_finish.odb flow/views.tcl $(call flow_common,src_slice) \
+		$(call macro_files,src_slice,lef|lib) $(call sdc_files,src_slice) FORCE
+	$(write_sum)
+
+$(SLICE_VIEWS) &: build/src_slice/views.sum
+	for corner in SS FF TT; do \
+		CORNER=$$corner LEVEL=src_slice SDC=constraints/src_slice_func.sdc $(LAYOUT) -log build/src_slice/views_$$corner.log \
+			flow/views.tcl > /dev/null || { tail -20 build/src_slice/views_$$corner.log; exit 1; }; \
+	done
 
 # slice views for the top, from the placed slice
 build/src_slice/abstract.sum: build/src_slice/6_detail_place.odb flow/abstract.tcl $(call flow_common,src_slice) \
