@@ -325,7 +325,7 @@ module jujube_src_tb;
         ret_valid[c] <= random.percent(50);
         ret_tag[c] <= 16'(random.next());
         ret_poison[c] <= 1'b1;
-        ret_data[c] <= {8{random.next()}};
+        ret_data[c] <= memory.data(random.address());
         req_credit[c] <= random.percent(50);
         mesh_credit[c] <= random.percent(50);
       end

@@ -86,8 +86,10 @@ task automatic pool_fill(output int held_per_slice);
   taken = 0;
   forever begin
     int sent;
+    addr_t base;
     sent = trainer.sent;
-    trainer.plan(random.address(), random.stride(), 40);
+    base = random.address();
+    trainer.plan(base, random.stride(), 40);
     waited = 0;
     while (trainer.sent == sent && waited < 200) begin
       @(negedge clk);
@@ -444,8 +446,11 @@ task automatic early_then_reuse();
   cycles(20);
   release_now(stream.lines[2], 2);
   wait_left(stream.lines[2], 100);
-  for (int k = 0; k < 10; k++)
-    install(random.address(), random.stride(), 40, other);
+  for (int k = 0; k < 10; k++) begin
+    addr_t base;
+    base = random.address();
+    install(base, random.stride(), 40, other);
+  end
   cycles(200);
   release_now(stream.lines[0], 2);
   wait_left(stream.lines[7], 400);
@@ -662,7 +667,12 @@ task automatic test_poison();
   drain(2000);
 
   $display("[%0d] poison: stray return to a free line", cycle);
-  scheduler.inject(1, {2'd3, 8'(random.below(256)), 6'(random.below(64))}, {8{random.next()}}, 1'b0, cycle + 3);
+  begin
+    bit [15:0] free_tag;
+    free_tag = 16'(random.next());
+    free_tag[15:14] = 2'd3;
+    scheduler.inject(1, free_tag, memory.data(random.address()), 1'b0, cycle + 3);
+  end
   cycles(20);
   check_registers("after the stray returns");
 
