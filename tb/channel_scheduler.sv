@@ -30,7 +30,6 @@ package channel_scheduler_pkg;
     int credit_low;
     int credit_high;
     bit credit_hold[4];
-    bit returns_stopped;
 
     // state
     pending_line backlog[4][4][$];
@@ -76,7 +75,6 @@ package channel_scheduler_pkg;
       held.delete();
       hold_address.delete();
       forced.delete();
-      returns_stopped = 0;
       hold_every = 0;
     endfunction
 
@@ -246,7 +244,7 @@ package channel_scheduler_pkg;
       // Ordinary returns: at most one a channel and one a slice. Of the
       // matchings that return the most lines, take the one that drains the
       // longest queues, so that later cycles can still return four.
-      if (!returns_stopped) begin
+      begin
         int waiting [4][4];
         int best_score;
         int best [4];

@@ -14,7 +14,6 @@ package mesh_stop_pkg;
 
     // state
     longint due[4][$];
-    int lines[4];
 
     // drive values for the next edge
     bit credit[4];
@@ -35,13 +34,9 @@ package mesh_stop_pkg;
     endfunction
 
     function void take_line(int p, longint now);
-      lines[p]++;
       due[p].push_back(now + random.range(drain_low, drain_high));
     endfunction
 
-    function int owed(int p);
-      return due[p].size();
-    endfunction
 
     function bit settled();
       for (int p = 0; p < 4; p++)

@@ -189,8 +189,6 @@ package src_model_pkg;
     bit [11:0] id;
     bit answered;
     bit hit;
-    longint t_answer;
-    bit judged;
     bit [3:0] need_early;
     line_rec copies[$];
   endclass
@@ -201,7 +199,6 @@ package src_model_pkg;
     int slice;
     addr_t addr;
     longint t_out;
-    bit poison;
     line_rec candidates[$];
   endclass
 
@@ -258,7 +255,6 @@ package src_model_pkg;
     longint window_end;
     longint window_returns;
     longint window_releases;
-    longint last_progress;
 
     function new(memory_image image);
       memory = image;
@@ -364,14 +360,6 @@ package src_model_pkg;
       return 1;
     endfunction
 
-    function int live_count(int slice);
-      int count;
-      count = 0;
-      foreach (streams[i])
-        if ((streams[i].t_end < 0) && stream_slice(streams[i]) == slice)
-          count++;
-      return count;
-    endfunction
 
     function int live_streams();
       int count;
@@ -411,7 +399,6 @@ package src_model_pkg;
       stream_rec stream;
       stride = int'($signed(stride_bits));
       length = int'(length_bits);
-      last_progress = now;
       if (!install_legal(stride, length)) begin
         ins_rejects++;
         sticky_reject = 1;
@@ -468,7 +455,6 @@ package src_model_pkg;
     function void on_request(int c, addr_t addr, bit [15:0] tag);
       int slice;
       line_rec found;
-      last_progress = now;
       total_requests++;
       if (req_credits[c] < 1)
         fail($sformatf("request on channel %0d for %h without a credit", c, addr));
@@ -513,8 +499,7 @@ package src_model_pkg;
         int slice;
         if (!valid[c])
           continue;
-        last_progress = now;
-        slice = int'(tag[c][15:14]);
+          slice = int'(tag[c][15:14]);
         if (taken_slices[slice]) begin
           ret_collisions++;
           sticky_collision = 1;
@@ -567,7 +552,6 @@ package src_model_pkg;
     // Lookups and answers
     function void on_lookup(addr_t addr, bit [11:0] id);
       lookup_rec lookup;
-      last_progress = now;
       total_lookups++;
       lookup = new;
       lookup.t = now;
@@ -604,7 +588,6 @@ package src_model_pkg;
         fail($sformatf("lookup %h answered after %0d cycles, earlier ones after %0d", lookup.addr, latency, dmd_latency));
       lookup.answered = 1;
       lookup.hit = hit;
-      lookup.t_answer = now;
       if (hit) begin
         total_hits++;
         foreach (lookup.copies[i]) begin
@@ -730,7 +713,6 @@ package src_model_pkg;
 
     function void judge(lookup_rec lookup);
       int slices;
-      lookup.judged = 1;
       if (every_copy_gone(lookup))
         judged_miss_needed++;
       else if (any_slice_must_hit(lookup))
@@ -781,7 +763,6 @@ package src_model_pkg;
     // Mesh port output
     function void on_mesh(int p, addr_t addr, data_t data, bit poison, bit dmd);
       line_rec line;
-      last_progress = now;
       releases[p]++;
       if (in_window())
         window_releases++;
@@ -977,7 +958,6 @@ package src_model_pkg;
         group.slice = p;
         group.addr = addr;
         group.t_out = now;
-        group.poison = poison;
         returned_count = 0;
         foreach (candidates[i]) begin
           candidates[i].in_group = 1;
@@ -1242,10 +1222,6 @@ package src_model_pkg;
       return count;
     endfunction
 
-    // Lookup helpers for tests and the home agent
-    function line_rec copy_of(stream_rec stream, int index);
-      return stream.lines[index];
-    endfunction
   endclass
 
 endpackage
