@@ -473,6 +473,9 @@ task automatic test_credits();
   channel_starved(1);
   channel_starved(3);
   drain(6000);
+  if (scheduler.taken != model.total_requests)
+    model.fail($sformatf("after the held channels the scheduler took %0d requests, the model saw %0d", scheduler.taken,
+                         model.total_requests));
   mesh_withheld(0, 1);
   mesh_withheld(3, 0);
 endtask
