@@ -38,7 +38,9 @@ verdict sdc_objects [expr {[llength $unmatched] == 0}] [join $unmatched "; "]
 # rst_n and ring_rst_n are asynchronous inputs bounded by set_max_delay, so they carry no input
 # delay. scan_clk is a clock pin whose mux input is switched off in functional mode.
 set asynchronous {rst_n ring_rst_n}
+# In shift, clk and ring_clk are the mux inputs that are switched off.
 if {$mode eq "func"} { lappend asynchronous scan_clk }
+if {$mode eq "shift" && $level eq "jujube_src"} { lappend asynchronous clk ring_clk }
 with_output_to_variable setup_text { check_setup -verbose }
 set problems {}
 set section ""

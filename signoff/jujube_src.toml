@@ -43,3 +43,10 @@ name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# functional ports in scan shift, timed on scan_clk
+[[timing.port]]
+name = ["ins_*", "dmd_*", "mesh*", "ret*", "req*", "ring_in*", "ring_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]

@@ -68,3 +68,10 @@ output_ns = [0.0, 4.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# functional ports in scan shift, timed on scan_clk
+[[timing.port]]
+name = ["ins_*", "dmd_*", "req_*", "ret_*", "rel_*", "ring_in*", "ring_out*", "slice_ready"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
