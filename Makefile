@@ -149,24 +149,24 @@ flow-checks: gate check-floorplan early equiv
 
 signoff-function:
 	@mkdir -p build/ci
-	for level in $(LEVELS); do \
+	@status=0; for level in $(LEVELS); do \
 		signoff run signoff/$$level.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/ci/function_$$level \
-			> build/ci/function_$$level.log 2>&1 || { tail -40 build/ci/function_$$level.log; exit 1; }; \
-		tail -3 build/ci/function_$$level.log; \
-	done
+			> build/ci/function_$$level.log 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL|OPEN|N/A|  +fail|SIGNOFF)' build/ci/function_$$level.log; \
+	done; exit $$status
 
 gate: $(foreach level,$(LEVELS),build/$(level)/$(LAST_STAGE).odb)
 	@for level in $(LEVELS); do for mode in $(MODES); do \
 		LEVEL=$$level MODE=$$mode STAGE=$(LAST_STAGE) SDC=constraints/$${level}_$$mode.sdc \
 			$(LAYOUT) -log build/$$level/gate_$$mode.log flow/gate.tcl > /dev/null; status=$$?; \
 		grep -E '^(pass|open|FAIL|note|GATE)' build/$$level/gate_$$mode.log; \
-		test $$status -eq 0 || exit 1; \
-	done; done
+		test $$status -eq 0 || failed=1; \
+	done; done; exit $${failed:-0}
 
 early: $(foreach level,$(LEVELS),build/$(level)/$(LAST_STAGE).def)
 	@mkdir -p build/ci
-	for level in $(LEVELS); do \
+	@status=0; for level in $(LEVELS); do \
 		signoff run signoff/$$level.toml -j $(THREADS) --early build/$$level/$(LAST_STAGE).def --out build/ci/early_$$level \
-			> build/ci/early_$$level.log 2>&1 || { tail -40 build/ci/early_$$level.log; exit 1; }; \
-		tail -3 build/ci/early_$$level.log; \
-	done
+			> build/ci/early_$$level.log 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL|OPEN|N/A|  +fail|SIGNOFF)' build/ci/early_$$level.log; \
+	done; exit $$status
