@@ -1,6 +1,15 @@
 source flow/common.tcl
 source flow/corners.tcl
-load_corners 6_detail_place
+load_corners 6_detail_place func
+
+# Sign-off wants a buffer between an input and the logic behind it. A hardened level's
+# outputs drive the top's long wires, so each gets a strong buffer at its pin too; the
+# slice's own load of 4 fF would never ask for one.
+buffer_ports -inputs
+if {$output_buffer ne ""} {
+    buffer_ports -outputs -buffer_cell $output_buffer
+}
+detailed_placement
 estimate_parasitics -placement
 
 # One tree a clock, with the macros' clock pins among the registers' sinks. At the top the
@@ -22,10 +31,14 @@ foreach clock [all_clocks] {
     }
 }
 
-# Port budgets now count from the registers' mean arrival, so the constraints are read again.
+# Port budgets now count from the registers' mean arrival, so the constraints are read
+# again, and the shift mode joins for the hold of the scan chains. The tree was built for
+# the functional clocks alone: in shift mode scan_clk reaches both clock pins.
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_modes {func shift}
 estimate_parasitics -placement
+balance_block_clocks clk
+balance_block_clocks ring_clk
 report_clock_arrivals clk
 report_clock_arrivals ring_clk
 

@@ -1,3 +1,6 @@
+# port buffers
+set output_buffer ""
+
 # clock tree
 set clock_skew 20
 set hold_margin 0

@@ -1,3 +1,6 @@
+# port buffers
+set output_buffer BUFx4_ASAP7_75t_R
+
 # clock tree
 set clock_skew 20
 
