@@ -4,6 +4,7 @@ set timing_view 1
 set ::clock_tree_built 1
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "10_finish"}]
 load_stage $stage
+set pin_clearance 0.2
 set views $build/views
 file mkdir $views
 
@@ -21,8 +22,44 @@ report_clock_latency
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
 
 # The abstract blocks every layer that the slice uses, so the top crosses it on M7 alone.
+# Blocked whole, the pin layers leave the top's router no way into the pins, so on each of
+# them the obstruction stops short of the pins, which all stand on the east edge.
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/$level.lef
+    set block [ord::get_db_block]
+    set east [[$block getDieArea] xMax]
+    set pin_edge {}
+    foreach term [$block getBTerms] {
+        if {[$term getSigType] in {POWER GROUND}} continue
+        foreach pin [$term getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[$box xMax] != $east} { error "pin [$term getName] is not on the east edge" }
+                set layer [[$box getTechLayer] getName]
+                if {![dict exists $pin_edge $layer] || [$box xMin] < [dict get $pin_edge $layer]} {
+                    dict set pin_edge $layer [$box xMin]
+                }
+            }
+        }
+    }
+    set channel [open $views/$level.lef]
+    set lines [split [read $channel] \n]
+    close $channel
+    set obstructions 0
+    set layer ""
+    set edited {}
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} { set obstructions 1 }
+        if {$obstructions && [regexp {^\s*LAYER (\S+)} $line -> layer]} {}
+        if {$obstructions && [dict exists $pin_edge $layer] \
+                && [regexp {^(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)(.*)$} $line -> head x0 y0 x1 y1 tail]} {
+            set x1 [format %.3f [expr {min($x1, [ord::dbu_to_microns [dict get $pin_edge $layer]] - $pin_clearance)}]]
+            set line "$head$x0 $y0 $x1 $y1$tail"
+        }
+        lappend edited $line
+    }
+    set channel [open $views/$level.lef w]
+    puts -nonewline $channel [join $edited \n]
+    close $channel
     write_verilog $views/$level.v
     write_sdc $views/$level.sdc
 }
