@@ -194,3 +194,42 @@ power mesh.
 
 The static drop limit of 3% per rail is shared out as 1.0% in the slice and
 2.0% at the top, because the drops of the two levels add.
+
+Port budgets between the levels
+-------------------------------
+
+One slice netlist and layout serve all four placements, so each slice port's
+budget covers the worst instance. The budgets count from the target clock
+arrival at the slice's ``clk`` pin, which is the mean arrival at the spine's
+port registers less the slice's own insertion delay from its timing model
+(DR-9). The top's clock tree is built to that target, with the slice pins on
+the register tree rather than a macro tree.
+
+The first budgets were set from the spine's wire to the worst instance's
+pins, before any top layout existed. We took a launch of 60 ps (a scan
+flop's clock to output at SS) for slice inputs and a setup of 45 ps for
+slice outputs, plus 0.6 ps per um of buffered wire on M4 to M6 at SS, over
+the Manhattan distance from the spine register to the farthest pin of the
+group. The 0.6 ps per um is an estimate.
+
+=========================================  ==========================  ========  =========  ========
+Ports                                      Spine end                   Worst     Distance   Budget
+=========================================  ==========================  ========  =========  ========
+``ret_*`` (in)                             crossbar output, notch      north     343 um     270 ps
+``req_*`` (out)                            request queues, notch       north     350 um     255 ps
+``req_credit`` (in)                        request queues, notch       north     343 um     270 ps
+``rel_*`` (out)                            mid-spine register          north     277 um     215 ps
+``rel_credit`` (in)                        mesh port, north edge       south     344 um     270 ps
+``ins_*``, ``dmd_*`` (in)                  north edge                  south     360 um     280 ps
+``ins_credit``, ``dmd_rsp_*``,             north edge                  south     355 um     260 ps
+``slice_ready`` (out)
+``ring_in``, ``ring_out``                  the neighbouring slice      any       226 um     2,000 ps
+=========================================  ==========================  ========  =========  ========
+
+Every slice input and output is registered next to its pin, so the slice
+itself needs little of the cycle at its ports. The first top placement showed
+that the spine's side takes more than these budgets on the long north-south
+paths (for example 585 ps to ``dmd_addr`` of the south slices), while the
+slice's side has hundreds of ps to spare. The one rebudget from flat timing
+with extracted parasitics moves that margin across, and its table of every
+port's budget and worst flat slack, before and after, is kept in ``runs/``.
