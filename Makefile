@@ -11,7 +11,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 LEVELS := src_slice jujube_src
 
 .PHONY: all synth synth-slice synth-top place place-slice place-top check-floorplan equiv equiv-slice equiv-top pictures clean FORCE
-.PHONY: route route-slice route-top views
+.PHONY: route route-slice route-top gds views routed-pictures
 all: place
 
 synth: synth-slice synth-top
@@ -102,6 +102,23 @@ $(SLICE_VIEWS) &: build/src_slice/views.sum
 			flow/views.tcl > /dev/null || { tail -20 build/src_slice/views_$$corner.log; exit 1; }; \
 	done
 
+# GDS of each routed level: the kit's cells, and the GDS of each macro that has one; a macro
+# without a GDS stays an empty black box
+gds: build/src_slice/src_slice.gds build/jujube_src/jujube_src.gds
+
+CELL_GDS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+black_boxes := $(filter-out $(shell awk '$$3 == "gds" {print $$2}' flow/macros.txt),$(shell awk '$$3 == "lef" {print $$2}' flow/macros.txt))
+define gds_rules
+build/$(1)/$(1).gds: build/$(1)/10_finish.def scripts/merge_gds.py flow/macros.txt $(call macro_files,$(1),lef|gds)
+	$(GDS_MERGE) scripts/merge_gds.py -rd top=$(1) -rd design=$$< -rd out=$$@ \
+		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(CELL_LEFS) $(call macro_files,$(1),lef)" \
+		-rd gds="$(CELL_GDS) $(call macro_files,$(1),gds)" -rd black_boxes="$(black_boxes)" \
+		> build/$(1)/gds.log 2>&1 || { tail -20 build/$(1)/gds.log; exit 1; }
+	@grep merge_gds build/$(1)/gds.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
+
 # slice views for the top, from the placed slice
 build/src_slice/abstract.sum: build/src_slice/6_detail_place.odb flow/abstract.tcl $(call flow_common,src_slice) \
 		$(call macro_files,src_slice,lef|lib) $(call sdc_files,src_slice) FORCE
@@ -113,11 +130,15 @@ build/src_slice/abstract/src_slice.lef $(foreach corner,SS FF TT,build/src_slice
 			flow/abstract.tcl > /dev/null || { tail -20 build/src_slice/abstract_$$corner.log; exit 1; }; \
 	done
 
-# pictures of the placed levels
+# pictures of the placed and routed levels
+routed-pictures: build/src_slice/src_slice_routed.png build/jujube_src/jujube_src_routed.png
 pictures: build/src_slice/src_slice_placed.png build/jujube_src/jujube_src_placed.png
 define picture_rules
 build/$(1)/$(1)_placed.png: build/$(1)/6_detail_place.def scripts/picture.tcl
 	LEVEL=$(1) $(PICTURE) scripts/picture.tcl > build/$(1)/picture.log 2>&1 || { tail build/$(1)/picture.log; exit 1; }
+
+build/$(1)/$(1)_routed.png: build/$(1)/10_finish.def scripts/routed_picture.tcl
+	LEVEL=$(1) $(PICTURE) scripts/routed_picture.tcl > build/$(1)/routed_picture.log 2>&1 || { tail build/$(1)/routed_picture.log; exit 1; }
 endef
 $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
 
