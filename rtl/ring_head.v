@@ -1,6 +1,6 @@
 // Head of the register ring and the spine's own registers. The ring enters
-// through a port register, passes the head's station and a forward register,
-// and goes on to slice 0.
+// through a port register and a delay, passes the head's station and a forward
+// register, and goes on to slice 0.
 // The word that comes back from the last slice leaves through the output
 // register. The head counts return collisions, installs and rejected installs
 // in the clk domain, and its station copies them to the ring.
@@ -32,6 +32,17 @@ module ring_head (
 
   always @(posedge ring_clk) begin
     ring_in_pin <= ring_in;
+  end
+
+  // The station is held for two edges after ring_rst_n rises, by the reset
+  // synchronizer. The pin register and this delay, neither of them reset, give
+  // ring_in the same two edges, so the word sampled with the first high
+  // ring_rst_n reaches the station in its first cycle out of reset, and every
+  // earlier word meets the station in reset.
+  reg [15:0] ring_in_delay;
+
+  always @(posedge ring_clk) begin
+    ring_in_delay <= ring_in_pin;
   end
 
   always @(posedge ring_clk) begin
@@ -98,7 +109,7 @@ module ring_head (
     .ring_rst (ring_rst),
     .clk      (clk),
     .rst      (rst),
-    .ring_in  (ring_in_pin),
+    .ring_in  (ring_in_delay),
     .ring_out (station_out),
     .control  (control),
     .status   ({32'd0, ins_rejects, installs, ret_collisions, status_word})
