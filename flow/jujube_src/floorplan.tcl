@@ -12,7 +12,14 @@ set master [$db findMaster $slice_master]
 set slice_width [ord::dbu_to_microns [$master getWidth]]
 set slice_height [ord::dbu_to_microns [$master getHeight]]
 set die_width [expr {2 * $slice_width + $spine_width + 2 * $core_margin}]
-set die_height [expr {2 * $slice_height + $row_channel + 2 * $core_margin}]
+proc on_tracks {value} {
+    global track_pitch
+    expr {ceil($value / $track_pitch - 1e-9) * $track_pitch}
+}
+set south_row [on_tracks $core_margin]
+set north_row [on_tracks [expr {$south_row + $slice_height + $row_channel}]]
+set core_rows [expr {int(ceil(($north_row + $slice_height - $core_margin) / $row_height - 1e-9))}]
+set die_height [expr {2 * $core_margin + $core_rows * $row_height}]
 set notch_depth [expr {$die_height * $notch_share}]
 set spine_west [expr {$core_margin + $slice_width}]
 set spine_east [expr {$spine_west + $spine_width}]
@@ -39,7 +46,7 @@ foreach inst $slices {
     set east [expr {$index % 2}]
     set south [expr {$index / 2}]
     set x [expr {$east ? $spine_east : $core_margin}]
-    set y [expr {$core_margin + ($south ? 0 : $slice_height + $row_channel)}]
+    set y [expr {$south ? $south_row : $north_row}]
     place_macro -macro_name $name -location [list $x $y] -orientation [expr {$east ? "MY" : "R0"}] -exact
     $inst setPlacementStatus FIRM
 }

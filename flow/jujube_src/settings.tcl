@@ -8,6 +8,10 @@ set row_channel 5.4
 set notch_share 0.125
 set core_margin 1.08
 set slice_halo {1.08 1.08}
+# Slices stand on the common pitch of the M4 and M6 tracks (0.048 and 0.064 um): their pins
+# lie on the slice's own tracks, and the router reaches an M4 pin only on a track of the top.
+set track_pitch 0.192
+set row_height 0.27
 
 # pins: mesh, install, demand, ring, clock and test on the north edge over the spine, and
 # the scheduler's returns and requests on the notch's north edge, west to east
