@@ -199,7 +199,7 @@ Register ring
 ``ring_in`` and ``ring_out`` are 16-bit words on ``ring_clk``. The ring passes
 the head station in the spine, then slices 0, 2, 3 and 1, and comes back
 through the head to ``ring_out``. A word takes 9 ``ring_clk`` cycles from
-``ring_in`` to ``ring_out``: the head holds it three cycles on the way in and
+``ring_in`` to ``ring_out``: the head holds it four cycles on the way in and
 one on the way out, and each slice holds it one cycle.
 
 An access is two consecutive words, a command word followed by a data word.
