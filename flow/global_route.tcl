@@ -21,8 +21,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repairs on the global routes, then a whole new route: an incremental one after the
-# repairs left many more gcell edges over capacity.
-repair_design
+# repairs left many more gcell edges over capacity. Sign-off's extraction of the routed
+# slice read slews up to 13% over what the flow's own read, so a fifth of each slew limit
+# is kept in hand.
+repair_design -slew_margin 20
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
