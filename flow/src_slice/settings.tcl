@@ -1,12 +1,12 @@
 # floorplan
 # Eight SRAMs stand in two columns of four at the west edge; the height follows the columns
 # and the width the area at the target utilization. The cell area counts the standard cells
-# and taps after the scan swap, as measured on the first synthesis of the full RTL (92,619 cells).
+# and taps after the scan swap, as measured with 23 streams (67,687 synthesized cells).
 set sram_master fakeram7_64x256
 set sram_width 33.25
 set sram_height 46.8
 set sram_count 8
-set cell_area 12945.0
+set cell_area 10299.4
 set utilization 0.63
 
 set row_height 0.27
