@@ -14,8 +14,9 @@ save_stage 10_finish
 write_def $build/10_finish.def
 write_verilog $build/10_finish.v
 
-# timing on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Timing on extracted wires. A layout that the router left with markers still gets its
+# timing read: the faults are warned of here and counted at detailed routing.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
 write_spef $build/10_finish.spef
 read_spef $build/10_finish.spef
 report_clock_arrivals clk
