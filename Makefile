@@ -146,12 +146,16 @@ check-floorplan: build/src_slice/6_detail_place.odb build/jujube_src/6_detail_pl
 	LEVEL=src_slice $(LAYOUT) scripts/check_floorplan.tcl
 	LEVEL=jujube_src $(LAYOUT) scripts/check_floorplan.tcl
 
-# equivalence of the placed netlists to the RTL; NETLIST names another copy for one level
+# the flow's last stage, whose netlist and database CI checks, and the placed one for the early checks
+LAST_STAGE := 10_finish
+PLACED_STAGE := 6_detail_place
+
+# equivalence of the last netlists to the RTL; NETLIST names another copy for one level
 equiv: equiv-slice equiv-top
-equiv-slice: build/src_slice/6_detail_place.odb
-	$(EQUIVALENCE) src_slice $(or $(NETLIST),build/src_slice/6_detail_place.v) $(RTL_FILES)
-equiv-top: build/jujube_src/6_detail_place.odb
-	$(EQUIVALENCE) jujube_src $(or $(NETLIST),build/jujube_src/6_detail_place.v) $(RTL_FILES)
+equiv-slice: build/src_slice/$(LAST_STAGE).odb
+	$(EQUIVALENCE) src_slice $(or $(NETLIST),build/src_slice/$(LAST_STAGE).v) $(RTL_FILES)
+equiv-top: build/jujube_src/$(LAST_STAGE).odb
+	$(EQUIVALENCE) jujube_src $(or $(NETLIST),build/jujube_src/$(LAST_STAGE).v) $(RTL_FILES)
 
 clean:
 	rm -rf build/src_slice build/jujube_src
@@ -159,7 +163,6 @@ clean:
 FORCE:
 
 # CI: the function checks beside the flow, then the gates on the flow's last checkpoint
-LAST_STAGE := 6_detail_place
 FUNCTION_CHECKS := lock,design,bench
 MODES := func shift
 
@@ -177,17 +180,17 @@ signoff-function:
 	done; exit $$status
 
 gate: $(foreach level,$(LEVELS),build/$(level)/$(LAST_STAGE).odb)
-	@for level in $(LEVELS); do for mode in $(MODES); do \
-		LEVEL=$$level MODE=$$mode STAGE=$(LAST_STAGE) SDC=constraints/$${level}_$$mode.sdc \
-			$(LAYOUT) -log build/$$level/gate_$$mode.log flow/gate.tcl > /dev/null; status=$$?; \
-		grep -E '^(pass|open|FAIL|note|GATE)' build/$$level/gate_$$mode.log; \
+	@for level in $(LEVELS); do for mode in $(MODES); do for corner in SS FF; do \
+		LEVEL=$$level MODE=$$mode CORNER=$$corner STAGE=$(LAST_STAGE) SDC=constraints/$${level}_$$mode.sdc \
+			$(LAYOUT) -log build/$$level/gate_$${mode}_$$corner.log flow/gate.tcl > /dev/null; status=$$?; \
+		grep -E '^(pass|open|FAIL|note|GATE)' build/$$level/gate_$${mode}_$$corner.log; \
 		test $$status -eq 0 || failed=1; \
-	done; done; exit $${failed:-0}
+	done; done; done; exit $${failed:-0}
 
-early: $(foreach level,$(LEVELS),build/$(level)/$(LAST_STAGE).def)
+early: $(foreach level,$(LEVELS),build/$(level)/$(PLACED_STAGE).def)
 	@mkdir -p build/ci
 	@status=0; for level in $(LEVELS); do \
-		signoff run signoff/$$level.toml -j $(THREADS) --early build/$$level/$(LAST_STAGE).def --out build/ci/early_$$level \
+		signoff run signoff/$$level.toml -j $(THREADS) --early build/$$level/$(PLACED_STAGE).def --out build/ci/early_$$level \
 			> build/ci/early_$$level.log 2>&1 || status=1; \
 		grep -E '^(PASS|FAIL|OPEN|N/A|  +fail|SIGNOFF)' build/ci/early_$$level.log; \
 	done; exit $$status

@@ -3,10 +3,13 @@
 source flow/common.tcl
 set stage $::env(STAGE)
 set mode $::env(MODE)
+set routed [expr {$stage in {9_detail_route 10_finish}}]
+set ::clock_tree_built $routed
 read_timing_libraries
 read_db $build/$stage.odb
 with_output_to_variable sdc_text { read_sdc $::env(SDC) }
 source $rc_script
+if {$routed} { set_propagated_clock [all_clocks] }
 
 set pending {}
 set rows [open signoff/pending]
@@ -54,14 +57,18 @@ foreach line [split $setup_text \n] {
 }
 verdict constraints [expr {[llength $problems] == 0}] [join $problems "; "]
 
-# setup slack at this stage
-if {[string match "*route*" $stage]} {
-    estimate_parasitics -global_routing
+# setup slack at this stage, on the extracted wires once the level is routed
+if {$routed} {
+    read_spef $build/10_finish.spef
 } else {
     estimate_parasitics -placement
 }
 set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
-verdict setup [expr {$worst >= 0}] [format "worst setup slack %.1f ps at %s" $worst $corner]
+verdict setup_$corner [expr {$worst >= 0}] [format "worst setup slack %.1f ps at %s" $worst $corner]
+if {$routed} {
+    set worst [expr {[sta::worst_slack_cmd min] * 1e12}]
+    verdict hold_$corner [expr {$worst >= 0}] [format "worst hold slack %.1f ps at %s" $worst $corner]
+}
 
 # macros inside the core, on the grid, fixed and apart
 set block [ord::get_db_block]
@@ -100,8 +107,13 @@ foreach net {VDD VSS} {
     verdict grid_$net $whole "check_power_grid -net $net"
 }
 
-# unrouted nets, once the level is routed
-if {[string match "*route*" $stage]} {
+# router markers and unrouted nets, once the level is routed
+if {$routed} {
+    set report [open $build/9_route_drc.rpt]
+    set markers [regexp -all -line {^violation type:} [read $report]]
+    close $report
+    verdict router_markers [expr {$markers == 0}] "$markers markers after detailed routing"
+
     set open 0
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue

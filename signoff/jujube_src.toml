@@ -4,7 +4,8 @@ patience = 4
 
 [files]
 synth = "build/jujube_src/synth.v"
-def = "build/jujube_src/6_detail_place.def"
+def = "build/jujube_src/10_finish.def"
+gds = "build/jujube_src/jujube_src.gds"
 
 [[mode]]
 name = "func"
@@ -22,8 +23,9 @@ model = ["tb/models/fakeram7_64x256.v"]
 
 [[macro]]
 name = "src_slice"
-lef = "build/src_slice/abstract/src_slice.lef"
-lib = { slow = "build/src_slice/abstract/src_slice_SS.lib", typical = "build/src_slice/abstract/src_slice_TT.lib", fast = "build/src_slice/abstract/src_slice_FF.lib" }
+lef = "build/src_slice/views/src_slice.lef"
+gds = "build/src_slice/src_slice.gds"
+lib = { slow = "build/src_slice/views/src_slice_SS.lib", typical = "build/src_slice/views/src_slice_TT.lib", fast = "build/src_slice/views/src_slice_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -4,7 +4,8 @@ patience = 4
 
 [files]
 synth = "build/src_slice/synth.v"
-def = "build/src_slice/6_detail_place.def"
+def = "build/src_slice/10_finish.def"
+gds = "build/src_slice/src_slice.gds"
 
 [[mode]]
 name = "func"
