@@ -171,3 +171,32 @@ Protocol models
        line is freed once.
      - Pipeline model (:doc:`models`); ``lookups`` (promote, bypass, then a
        second lookup timed to the skip)
+
+Found in the first runs
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - RUN-1
+     - The first review's open risk came true. Each slot offers only its
+       next line, so when one channel is busy the slots pile up on it, the
+       other channels' queues run dry, and each slice issues about 0.99
+       requests a cycle. The workload shows 3.967 returns a cycle against 4.
+     - high
+     - Open. More credits and longer queues reach 3.974, and a smarter slot
+       pick 3.994 to 3.997, short of 4.000. A slot that may request any of
+       its next few lines, out of stream order, is the redesign under way.
+     - ``workload`` (``returns_per_cycle``)
+   * - RUN-2
+     - About 2,400 pins on 150 um of each of the spine's two edges leave the
+       router 15,274 markers in the pin rows.
+     - high
+     - Open. The top's pin plan is being redone.
+     - Top detailed route (:doc:`../runs/2026-12-21-first-route`)
