@@ -54,41 +54,5 @@ foreach inst $slices {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x [lindex $slice_halo 0] -halo_width_y [lindex $slice_halo 1]
 
-# pins, spread evenly over the spine's width on the north edge and on the notch's north edge
-proc ordered_ports {patterns} {
-    set ports {}
-    foreach pattern $patterns {
-        set matched [lsort -dictionary [lmap term [get_ports $pattern] { get_name $term }]]
-        if {![llength $matched]} { error "pin group $pattern matches no port" }
-        lappend ports {*}$matched
-    }
-    return $ports
-}
-
-# Each pin stands just inside its edge: inward is -1 on the north edge and 1 on the notch's.
-proc place_row {ports edge inward} {
-    global spine_west spine_width pin_layers pin_length
-    set tech [[ord::get_db] getTech]
-    set step [expr {$spine_width / [llength $ports]}]
-    set index 0
-    foreach port $ports {
-        set layer [lindex $pin_layers [expr {$index % [llength $pin_layers]}]]
-        set width [ord::dbu_to_microns [[$tech findLayer $layer] getWidth]]
-        set x [expr {$spine_west + ($index + 0.5) * $step}]
-        set y [expr {$edge + $inward * $pin_length / 2}]
-        place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [list $width $pin_length]
-        incr index
-    }
-}
-
-set north [ordered_ports $north_pin_order]
-set notch [ordered_ports $notch_pin_order]
-set all_ports [lmap term [get_ports *] { get_name $term }]
-if {[llength [lsort -unique [concat $north $notch]]] != [llength $all_ports]} {
-    error "pin order covers [llength [lsort -unique [concat $north $notch]]] of [llength $all_ports] ports"
-}
-place_row $north $die_height -1
-place_row $notch $notch_depth 1
-
 set_routing_layers -signal $signal_layers -clock $clock_layers
 save_stage 1_floorplan
