@@ -190,13 +190,16 @@ Found in the first runs
        other channels' queues run dry, and each slice issues about 0.99
        requests a cycle. The workload shows 3.967 returns a cycle against 4.
      - high
-     - Open. More credits and longer queues reach 3.974, and a smarter slot
-       pick 3.994 to 3.997, short of 4.000. A slot that may request any of
-       its next few lines, out of stream order, is the redesign under way.
+     - Open after three attempts: more credits and longer queues (3.974), a
+       smarter slot pick (3.994 to 3.997), and slots that request any of
+       their next 4 lines out of order (3.991 to 3.999, at 14% more cells).
+       None reached 4.000 (:doc:`../runs/2026-12-21-request-rate`).
      - ``workload`` (``returns_per_cycle``)
    * - RUN-2
      - About 2,400 pins on 150 um of each of the spine's two edges leave the
        router 15,274 markers in the pin rows.
      - high
-     - Open. The top's pin plan is being redone.
+     - Pins now stand on free tracks of their layers, three tracks apart,
+       placed after the power grid: 3,720 markers remain, all where the
+       notch pins meet the notch edge. Open.
      - Top detailed route (:doc:`../runs/2026-12-21-first-route`)

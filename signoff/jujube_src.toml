@@ -52,3 +52,20 @@ name = ["ins_*", "dmd_*", "mesh*", "ret*", "req*", "ring_in*", "ring_out*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through the reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_head.u_station.control_acknowledge", "u_ring_head.u_station.control_request", "u_ring_head.u_station.status_acknowledge", "u_ring_head.u_station.status_request"]
+reason = "four-phase handshake between ring_clk and clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_head.u_station.status_hold", "u_ring_head.u_station.control_hold"]
+reason = "words held stable while the handshake's request is up, loaded only after the synchronized request arrives"
