@@ -28,7 +28,11 @@ top        ``jujube_src``  spine: return crossbar, request arbiter, four mesh   
 The sizing parameter is ``STREAMS``, the number of stream slots per slice. It
 is a module default, because a hardened block is instantiated with no
 parameter override. The specification plans 28 and accepts 12 to 32. Fewer
-streams cost prefetch coverage, not throughput.
+streams cost prefetch coverage, not throughput. The first synthesis gave
+77,808 slice cells at 28 streams and about 2,150 more per stream, so
+``STREAMS`` is 23: the slice then synthesizes to 67,687 cells, and four
+slices with the spine's 33,980 come to 304,700, nearest the planned 300,000
+(``runs/2026-12-21-streams-sizing.rst``).
 
 Slice instances are ``u_slice0`` (north-west, R0), ``u_slice1`` (north-east,
 MY), ``u_slice2`` (south-west, R0) and ``u_slice3`` (south-east, MY). Slice
@@ -191,6 +195,28 @@ The top's wires can cross a slice only north-south on M7, so all wiring
 between the levels runs in the spine. The slices use M1 to M6 with their
 power pins on M6, the top routes signals up to M7, and M8 and M9 carry the
 power mesh.
+
+The sizes below are measured on the first routed run with 23 streams
+(``runs/2026-12-21-first-route.rst``), and the outline will be fixed from
+them at RTL freeze.
+
+==============================  ====================================================
+Item                            Measured
+==============================  ====================================================
+SRAMs in a slice                8 of 33.25 x 46.8 um, 12,449 um2
+slice cells and taps            10,299 um2 after the scan swap, 11,628 um2 routed
+slice outline                   184.41 x 200.34 um, sized for 63% after the scan
+                                swap (64% placed, 67% routed)
+spine                           150.12 um wide
+die                             521.10 x 408.51 um with a notch of 150.12 x 51.06 um
+                                (one eighth of the height), 205,210 um2
+channel between slice rows      5.48 um
+==============================  ====================================================
+
+The slice's width follows from its area: the SRAM columns set the height
+(four SRAMs and their margins, 200.34 um), and the width is the cells and
+SRAMs over 63% of that height. The die is two slices and the spine wide and
+two slices and the channel high.
 
 The static drop limit of 3% per rail is shared out as 1.0% in the slice and
 2.0% at the top, because the drops of the two levels add.
