@@ -69,14 +69,41 @@ other                      758
 =========================  =======
 
 Longer pins (0.6 um) gave 8,688 markers, and more router iterations did not
-stop the last pass, so both were taken back. The top's pin plan is the next
-change. The top's extraction ran with connection faults allowed, so its
-timing figures rest on a layout with shorts.
+stop the last pass, so both were taken back. The top's extraction ran with
+connection faults allowed, so its timing figures rest on a layout with
+shorts.
+
+The cause was in the pin plan. Pins were spread every 0.062 um by equal
+division, so only about 2% of them stood on a track of their layer (4,893
+RightWayOnGridOnly markers), the router reached the off-track M5 and M7 pins
+by jogging on M6 (about 5,300 end-of-line and spacing markers on M6), and the
+notch pins touched the notch edge (3,962 markers). Across 150 um there are
+4,170 M3 tracks, 3,127 on M5 and 2,345 on M7, so about 4,800 places with a
+free track between pins for 2,449 pins, and the spine did not need to grow.
+The pins are now placed after the power grid, each on a track of its layer
+that no strap uses, three tracks apart, shared among the layers by their
+free tracks (1,064 on M3, 791 on M5 and 594 on M7 on the north edge), at
+least 1.08 um from the slices (commit ``f01c270``).
+
+========================  ==========  ==========
+Top                       Before      After
+========================  ==========  ==========
+router markers            15,274      3,720
+detailed-route time       301 s       27 s
+setup WNS at SS           -37.5 ps    -9.2 ps
+worst hold                +6.1 ps     +7.0 ps
+========================  ==========  ==========
+
+The 3,720 markers left are all notch pins where they meet the notch edge
+(Short and end-of-line spacing on M3, M5 and M7): the router treats the area
+outside the notched outline as an obstruction. On the placed design, pins set
+0.075 um back from the edge cleared all of them, but then they no longer reach
+the block's edge, where the scheduler meets them. This stays open.
 
 The one failing setup endpoint at the top is ``scan_out[0]`` in functional
 mode, fed from slice 1's chain end: the slice may use its period less 260 ps
 to reach ``scan_out``, and the top's port takes 380 ps outside, so the two
-budgets do not fit together.
+budgets do not fit together. It stays at -9.2 ps after the pin plan.
 
 Not run in this record: the sign-off command on either routed level, the
 equivalence of the routed netlists (run afterwards: both proved equal to the

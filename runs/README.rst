@@ -1,0 +1,30 @@
+Runs
+====
+
+One row per run that decided something. Slack is the worst at SS with
+propagated clocks from the clock tree on (ideal before it), hold the worst of
+SS and FF, and overflow is global routing's (global placement's for runs that
+stop at placement). The record of each run is beside this file.
+
+==========================  =========  ======================  ================  ==============  ===============  ==============  ==============  ============================
+Run                         Commit     Stage reached           WNS (ps)          TNS (ps)        Hold (ps)        Overflow        DRC markers     Area
+==========================  =========  ======================  ================  ==============  ===============  ==============  ==============  ============================
+first-placement             0bcc890    detailed placement,     slice -5.1,       slice -24.6,    not judged       0.098, 0.099    not routed      slice 205.58 x 200.34 um,
+                                       both levels, 28         top +22.5         top 0                                                            top 563.44 x 408.24 um
+                                       streams
+streams-sizing              b9efcca    synthesis of the slice  none              none            none             none            none            67,687 cells at 23 streams
+                                       at 12, 22, 23, 28
+                                       streams
+request-rate                c9f3efd    bench ``workload``      none              none            none             none            none            none
+first-route                 d57bae4    GDS, both levels        slice +15.5,      slice 0,        slice +7.3,      none over the   slice 0,        slice 184.41 x 200.34 um,
+                                                               top -37.5         top -37.5       top +6.1         real capacity   top 15,274      top 521.10 x 408.51 um
+top-pin-plan                f01c270    GDS, top                top -9.2          top -9.2        top +7.0         none over the   top 3,720       unchanged
+                                                                                                                  real capacity
+==========================  =========  ======================  ================  ==============  ===============  ==============  ==============  ============================
+
+Records:
+
+- ``2026-12-21-first-placement.rst``
+- ``2026-12-21-streams-sizing.rst``
+- ``2026-12-21-request-rate.rst``
+- ``2026-12-21-first-route.rst`` (also covers the top pin plan)
