@@ -89,17 +89,17 @@ its lines from the cycle in which it requests them until its release pointer
 passes them. The outcome depends on the state of the matching line when the
 lookup reaches the slice's line-state stage:
 
-=======================  ========  ==============================================
-Line state               Answer    What happens
-=======================  ========  ==============================================
-no live stream holds it  miss      nothing
-pending                  hit       the line is promoted; its return is sent
-                                   straight to the mesh port (``meshP_dmd`` = 1)
-promoted                 hit       nothing more (an earlier lookup promoted it)
-filled                   hit       the line leaves early (``meshP_dmd`` = 1)
-queued for early release hit       nothing more
-sent                     miss      nothing (the line has already left)
-=======================  ========  ==============================================
+==========================  ========  ==============================================
+Line state                  Answer    What happens
+==========================  ========  ==============================================
+no live stream holds it     miss      nothing
+pending                     hit       the line is promoted; its return is sent
+                                      straight to the mesh port (``meshP_dmd`` = 1)
+promoted                    hit       nothing more (an earlier lookup promoted it)
+filled                      hit       the line leaves early (``meshP_dmd`` = 1)
+queued for early release    hit       nothing more
+sent                        miss      nothing (the line has already left)
+==========================  ========  ==============================================
 
 A hit means that the line reaches this block's mesh port at or after the
 cycle of the lookup, so the home agent can drop its DRAM read. A miss promises
@@ -234,33 +234,33 @@ periods, as it is at 5 ns against 952 ps.
 
 Head registers (hop 0):
 
-=====  =================  ====  =========  ==========================================
-Index  Name               Type  Reset      Meaning
-=====  =================  ====  =========  ==========================================
-0      ``CONTROL``        RW    0x0001     bit 0 ``INS_ENABLE``
-1      ``SCRATCH``        RW    0x0000     no function
-2      ``STATUS``         RO    0x0000     bit 0 ``RET_COLLISION``, bit 1
-                                           ``INS_REJECT``, bit 2 ``ALL_READY``
-3      ``RET_COLLISIONS`` RO    0          dropped returns from collisions
-4      ``INSTALLS``       RO    0          installs taken and given to a slice
-5      ``INS_REJECTS``    RO    0          installs dropped as illegal
-6, 7   none               RO    0          read as 0
-=====  =================  ====  =========  ==========================================
+=====  ===================  ====  =========  ==========================================
+Index  Name                 Type  Reset      Meaning
+=====  ===================  ====  =========  ==========================================
+0      ``CONTROL``          RW    0x0001     bit 0 ``INS_ENABLE``
+1      ``SCRATCH``          RW    0x0000     no function
+2      ``STATUS``           RO    0x0000     bit 0 ``RET_COLLISION``, bit 1
+                                             ``INS_REJECT``, bit 2 ``ALL_READY``
+3      ``RET_COLLISIONS``   RO    0          dropped returns from collisions
+4      ``INSTALLS``         RO    0          installs taken and given to a slice
+5      ``INS_REJECTS``      RO    0          installs dropped as illegal
+6, 7   none                 RO    0          read as 0
+=====  ===================  ====  =========  ==========================================
 
 Slice registers (hop 1 to 4):
 
-=====  =================  ====  =========  ==========================================
-Index  Name               Type  Reset      Meaning
-=====  =================  ====  =========  ==========================================
-0      ``CONTROL``        RW    0x0001     bit 0 ``REQ_ENABLE``: 0 stops new requests
-1      ``SCRATCH``        RW    0x0000     no function
-2      ``STATUS``         RO    0x0000     bit 0 ``STRAY``
-3      ``RETURNS``        RO    0          returns accepted
-4      ``RELEASES``       RO    0          lines sent to the mesh port
-5      ``DMD_HITS``       RO    0          lookups answered hit by this slice
-6      ``STRAY_RETURNS``  RO    0          returns dropped as stray
-7      ``LIVE_STREAMS``   RO    0          slots holding a live stream
-=====  =================  ====  =========  ==========================================
+=====  ===================  ====  =========  ==========================================
+Index  Name                 Type  Reset      Meaning
+=====  ===================  ====  =========  ==========================================
+0      ``CONTROL``          RW    0x0001     bit 0 ``REQ_ENABLE``: 0 stops new requests
+1      ``SCRATCH``          RW    0x0000     no function
+2      ``STATUS``           RO    0x0000     bit 0 ``STRAY``
+3      ``RETURNS``          RO    0          returns accepted
+4      ``RELEASES``         RO    0          lines sent to the mesh port
+5      ``DMD_HITS``         RO    0          lookups answered hit by this slice
+6      ``STRAY_RETURNS``    RO    0          returns dropped as stray
+7      ``LIVE_STREAMS``     RO    0          slots holding a live stream
+=====  ===================  ====  =========  ==========================================
 
 Writes to read-only registers are ignored and still set done.
 
@@ -275,29 +275,29 @@ the result of the ones before it.
 Case                                           Outcome
 =============================================  ===============================================
 lookup and its line's return, same cycle       filled hit: the line leaves early from the
-                                               stream buffer
+                                                 stream buffer
 lookup and any release of its line in the      hit, and nothing more is sent: the copy that
 same cycle (in order, bypass or early)         leaves in that cycle is the delivery
 lookup after its line left early or in order   miss
 lookup and a promotion by an earlier lookup    hit, nothing more
 two lookups for one line, any spacing          each is answered by the table above, in order;
-                                               the line leaves once per holding stream
+                                                 the line leaves once per holding stream
 lookup and a slot being reinstalled            a lookup inside the slice while its slot is
-                                               reinstalled misses, for lines of the old and
-                                               of the new stream alike
+                                                 reinstalled misses, for lines of the old and
+                                                 of the new stream alike
 lookup in the cycle in which its stream skips  miss; the line has already left once and its
 its sent line and frees the pool line          pool line is freed once
 line held by two streams                       one answer; in each slice the lowest-numbered
-                                               matching slot acts, other holders release the
-                                               line in their own stream order
+                                                 matching slot acts, other holders release the
+                                                 line in their own stream order
 return and release in one bank, same cycle     the release never reads the bank being written
-                                               in that cycle; it takes a line from another
-                                               bank or waits
+                                                 in that cycle; it takes a line from another
+                                                 bank or waits
 stray or duplicate return                      dropped and counted; stored data unchanged
 two returns for one slice, same cycle          lower channel wins; see Returns
 request credits at zero                        no request on that channel; other channels go on
 mesh credits at zero                           the port sends nothing; early lines wait for the
-                                               first credit back
+                                                 first credit back
 one mesh credit left                           only early lines may use it
 =============================================  ===============================================
 
