@@ -33,8 +33,8 @@ First review
      - One read-modify-write stage for line state, ordered fill, release,
        lookup, with forwarding; a queued early line is checked again before
        its read.
-     - Pipeline model (:doc:`models`); ``lookups`` sweeps a lookup from -4 to
-       +4 cycles around its line's return and its in-order release
+     - Pipeline model (:doc:`models`); ``lookups`` sweeps a lookup cycle by
+       cycle across its line's return and across its in-order release
    * - DR-3
      - A line released early has no state of its own, so its pool line is
        freed twice, sent twice, or reused under the old stream's address.
@@ -73,8 +73,8 @@ First review
      - high
      - The interface states that ``rst_n`` is shared with the scheduler, mesh
        stop and home agent and clears their state; credit counts restart.
-     - ``reset_clk`` (mid-traffic, neighbour models reset too, an access in
-       the first cycle after)
+     - ``resets`` (clk reset in mid-traffic, neighbour models reset too, an
+       install and a lookup in the first ready cycle)
    * - DR-8
      - An unsplit 8-entry request queue overflows when a channel stalls, or
        limits a channel to 0.75 requests per cycle.
@@ -131,7 +131,8 @@ Second review
        (lower channel wins, sticky error and count). Recovery would need the
        dropped tag requested again, which needs the line's address per pool
        line; this is listed as open.
-     - ``violation`` (the stated outcome)
+     - ``collision`` (the stated outcome: lower channel wins, sticky bit,
+       counter, the stream stops at the dropped line)
    * - SR-3
      - A reset of one clock domain alone leaves the two sides of a ring
        crossing in disagreement, and a toggle handshake can hang.
@@ -141,8 +142,11 @@ Second review
        restarts them and the control copy is resent after a clk reset. A ring
        reset returns the control registers to their reset values, and the
        streams go on.
-     - ``reset_clk`` and ``reset_ring`` (odd and even numbers of transfers
-       before the reset)
+     - ``resets`` (each reset alone in mid-traffic, the ring read during the
+       clk reset, CONTROL taken again afterwards, a ring command in the first
+       ring cycle after the ring reset). The handshakes run without end, so
+       a reset lands at an arbitrary point of their cycle; the bench does not
+       steer it to a chosen phase.
    * - SR-4
      - A rejected return still overwrote the line's data in the SRAM.
      - high
@@ -169,8 +173,9 @@ Protocol models
      - medium
      - The lookup answers miss. The line has already left once, and the pool
        line is freed once.
-     - Pipeline model (:doc:`models`); ``lookups`` (promote, bypass, then a
-       second lookup timed to the skip)
+     - Pipeline model (:doc:`models`); ``lookups`` (two lookups for one
+       pending line at spacings of 1 to 16 cycles). Whether one spacing
+       lands exactly on the skip cycle was not checked.
 
 Found in the first runs
 -----------------------
