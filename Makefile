@@ -194,3 +194,12 @@ early: $(foreach level,$(LEVELS),build/$(level)/$(PLACED_STAGE).def)
 			> build/ci/early_$$level.log 2>&1 || status=1; \
 		grep -E '^(PASS|FAIL|OPEN|N/A|  +fail|SIGNOFF)' build/ci/early_$$level.log; \
 	done; exit $$status
+
+# sign-off: every level from its GDS, the slice before the top, one whole run at a time
+.PHONY: signoff
+signoff: gds views
+	signoff run signoff/src_slice.toml -j 6 > build/signoff_src_slice.log 2>&1 || true
+	tail -3 build/signoff_src_slice.log
+	signoff run signoff/jujube_src.toml -j 6 > build/signoff_jujube_src.log 2>&1 || true
+	tail -3 build/signoff_jujube_src.log
+	! grep -q 'SIGNOFF FAIL\|SIGNOFF ERROR' build/signoff_src_slice.log build/signoff_jujube_src.log
