@@ -94,6 +94,19 @@ foreach inst [$block getInsts] {
 }
 verdict macros [expr {[llength $macro_problems] == 0}] "[expr {[llength $boxes] / 2}] macros [join $macro_problems {; }]"
 
+# SLVT share of the standard cells, at most 35% at each level
+set counted 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[regexp {^(FILLER|TAPCELL|DECAP)} $master]} continue
+    incr counted
+    if {[string match "*_ASAP7_75t_SL" $master]} { incr slvt }
+}
+set share [expr {$counted ? 100.0 * $slvt / $counted : 0.0}]
+verdict slvt_share [expr {$counted > 0 && $share <= 35.0}] [format "%d of %d cells SLVT (%.1f%%)" $slvt $counted $share]
+
 # every supply pin on a supply net, each net in one piece
 set loose 0
 foreach inst [$block getInsts] {
