@@ -43,16 +43,24 @@ none (4 credits per slice and channel, 16-entry queues)      3.967             y
 8 credits, 32-entry queues, and a slot pick that prefers     3.994 to 3.997    no
 a slot whose following line lies on a lightly loaded
 channel
-a slot may request any of its next 4 lines out of order,     3.999, 3.991,     no, kept on branch
-8 credits, 32-entry queues                                   3.994 (seeds      ``ooo-requests``
+a slot may request any of its next 4 lines out of order,     3.999, 3.991,     no
+8 credits, 32-entry queues                                   3.994 (seeds
                                                              1, 2, 3)
 ===========================================================  ================  ===================
 
-The out-of-order design cut the lost slice cycles from about 200 to between
-5 and 46 in the window, with all other bench runs passing. It costs 9,400
+In the out-of-order design each slot keeps its lowest unrequested line and
+a mask of the three lines after it that were requested ahead. An offer stage
+gives, per slot and channel, the lowest of the next 4 lines on that channel
+whose bank has a free line, and a line ahead of the pointer is offered only
+on a channel that holds at least 2 more credits than the pointer line's
+channel. The choice takes the offered channel with the most credits and a
+slot in round-robin order, and a slot is not chosen in two cycles running.
+Lookups count strides back from the slot's base, and a line not yet
+requested answers miss. It cut the lost slice cycles from about 200 to
+between 5 and 46 in the window, with all other bench runs passing. It costs 9,400
 cells per slice (77,130 against 67,687) and leaves synthesis 1 ps of its
-timing estimate, and still misses 4.000. We kept it off the main line for
-that reason. Two losses remain: channel queues that run dry for a few cycles
+timing estimate, and still misses 4.000. It was not merged for that
+reason. Two losses remain: channel queues that run dry for a few cycles
 when most slots' next lines fall on one channel, and cycles in which the
 bench's scheduler model cannot return four lines at once because its
 returns must go to four different slices. The second is outside the block.
