@@ -163,7 +163,11 @@ clean:
 FORCE:
 
 # CI: the function checks beside the flow, then the gates on the flow's last checkpoint
-FUNCTION_CHECKS := lock,design,bench
+# Mutants run at the top alone: its bench and RTL hold every module of both levels, and a
+# second draw at the slice would add about 20 minutes to CI.
+FUNCTION_CHECKS_src_slice := lock,design,bench
+SIGNOFF_CORES := 8
+FUNCTION_CHECKS_jujube_src := lock,design,bench,mutants
 MODES := func shift
 
 .PHONY: check flow-checks gate early signoff-function
@@ -173,11 +177,12 @@ flow-checks: gate check-floorplan early equiv
 
 signoff-function:
 	@mkdir -p build/ci
-	@status=0; for level in $(LEVELS); do \
-		signoff run signoff/$$level.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/ci/function_$$level \
-			> build/ci/function_$$level.log 2>&1 || status=1; \
-		grep -E '^(PASS|FAIL|OPEN|N/A|  +fail|SIGNOFF)' build/ci/function_$$level.log; \
-	done; exit $$status
+	@status=0; \
+	$(foreach level,$(LEVELS), \
+		signoff run signoff/$(level).toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS_$(level)) --out build/ci/function_$(level) \
+			> build/ci/function_$(level).log 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL|OPEN|N/A|  +fail|SIGNOFF)' build/ci/function_$(level).log;) \
+	exit $$status
 
 gate: $(foreach level,$(LEVELS),build/$(level)/$(LAST_STAGE).odb)
 	@for level in $(LEVELS); do for mode in $(MODES); do for corner in SS FF; do \
