@@ -20,6 +20,9 @@ first-route                 d57bae4    GDS, both levels        slice +15.5,     
                                                                top -37.5         top -37.5       top +6.1         real capacity   top 15,274      top 521.10 x 408.51 um
 top-pin-plan                f01c270    GDS, top                top -9.2          top -9.2        top +7.0         none over the   top 3,720       unchanged
                                                                                                                   real capacity
+slice-signoff               d57bae4    sign-off run of the     slack passed      slack passed    slack passed     none            drc passed      as first-route
+                                       slice, stopped after
+                                       its DRC check
 ==========================  =========  ======================  ================  ==============  ===============  ==============  ==============  ============================
 
 Records:
@@ -28,3 +31,4 @@ Records:
 - ``2026-12-21-streams-sizing.rst``
 - ``2026-12-21-request-rate.rst``
 - ``2026-12-21-first-route.rst`` (also covers the top pin plan)
+- ``2026-12-21-slice-signoff.rst``
