@@ -128,11 +128,15 @@ the same as its return rate, so a cycle in which ``req_gen`` finds no line for
 a channel with a credit is lost for good. ``req_gen`` therefore looks at every
 slot's next line each cycle and prefers the channel with the most credits.
 
-The request credit loop sets the queue sizes. A slice's request reaches the
-channel queue 2 cycles after it is made, leaves after at least one more, and
-its credit takes 2 cycles back, so 4 credits per slice per channel cover the
-loop at one request per cycle. The 16-entry queue holds the four slices' 4
-credits each, so a stalled channel can never overflow it.
+The request credit loop sets the queue sizes. A credit that a slice spends
+is usable again 7 cycles later when the channel's queue is empty, and in the
+sustained workload it stayed out for 9.4 to 10.0 cycles on average, because
+the queues held 3.5 to 5.7 entries. Four credits per slice and channel
+therefore carry a slice's share of one channel (a quarter of a request per
+cycle) with room to spare, but not a burst of one slice's requests on one
+channel. The 16-entry queue holds the four slices' 4 credits each, so a
+stalled channel can never overflow it. The workload falls short of 4 returns
+a cycle for this reason (``runs/2026-12-21-request-rate.rst``).
 
 Clocks, modes and resets
 ------------------------
