@@ -16,5 +16,10 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exi
 # tools/reference.tcl
 EQUIVALENCE = tools/equivalence.sh
 
+# simulation of the project's own benches: Poppy, in four states from X; netlists run on the
+# kit's cell models without their specify blocks
+SIMULATE = poppy sim --threads $(THREADS) --timescale 1ns/1ps
+SIMULATE_NETLIST = $(SIMULATE) -nospecify
+
 # GDS of a routed level: KLayout, with scripts/merge_gds.py
 GDS_MERGE = klayout -zz -r
