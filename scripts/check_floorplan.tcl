@@ -75,6 +75,7 @@ proc trace_chain {chain} {
     if {$net eq "NULL"} { error "scan_in\[$chain\] drives nothing" }
     set flops {}
     set blocks {}
+    set order {}
     while 1 {
         set next [scan_loads $net]
         if {[llength $next] == 0} break
@@ -83,14 +84,20 @@ proc trace_chain {chain} {
         set inst [$term getInst]
         if {[[$inst getMaster] isBlock]} {
             lappend blocks [$inst getName]
+            lappend order block
             set net [[$inst findITerm scan_out\[$chain\]] getNet]
         } else {
             lappend flops $inst
+            lappend order flop
             set net [[$inst findITerm QN] getNet]
         }
         if {$net eq "NULL"} { error "chain $chain stops at [$inst getName]" }
     }
     if {![reaches_port $net scan_out\[$chain\]]} { error "chain $chain ends at net [$net getName], not at scan_out\[$chain\]" }
+    # both ports meet the level's own flops, so no block's budget meets a port's in one cycle
+    if {[llength $blocks] && ([lindex $order 0] ne "flop" || [lindex $order end] ne "flop")} {
+        error "chain $chain starts or ends on a block"
+    }
     list $flops $blocks
 }
 
@@ -141,7 +148,7 @@ check scan {
     if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} { error "chain lengths $lengths" }
     check_chain_blocks $chain_blocks
     format "8 chains of %d to %d flops, %s" [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] \
-        [expr {[llength [lindex $chain_blocks 0]] ? "then [join [lindex $chain_blocks 0] {, }]" : "no blocks"}]
+        [expr {[llength [lindex $chain_blocks 0]] ? "through [join [lindex $chain_blocks 0] {, }] midway" : "no blocks"}]
 }
 
 check routing_layers {

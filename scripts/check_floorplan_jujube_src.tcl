@@ -83,14 +83,14 @@ check pin_sides {
                 error "[$term getName] lies outside the spine's width"
             }
             set y [expr {$on_notch ? [um [$box yMin]] : [um [$box yMax]]}]
-            set edge [expr {$on_notch ? $notch_top : [um [$die yMax]]}]
+            set edge [expr {$on_notch ? $notch_top + $notch_pin_setback : [um [$die yMax]]}]
             if {abs($y - $edge) > 0.01} {
                 error "[$term getName] is not on the [expr {$on_notch ? {notch's north} : {north}}] edge"
             }
         }
         if {$on_notch} { incr notch } else { incr north }
     }
-    format "%d pins on the north edge and %d on the notch, all within the spine" $north $notch
+    format "%d pins on the north edge and %d on the notch (%.3f um inside its edge), all within the spine" $north $notch $notch_pin_setback
 }
 
 # the south slices' pins start at least 4 um above the notch

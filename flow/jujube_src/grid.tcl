@@ -117,12 +117,12 @@ proc ordered_ports {patterns} {
 }
 
 # Each pin stands just inside its edge: inward is -1 on the north edge and 1 on the notch's.
-proc place_row {ports edge inward} {
+proc place_row {ports edge inward {setback 0}} {
     global tech pin_length
     foreach port $ports slot [pin_slots [llength $ports]] {
         lassign $slot x layer
         set width [ord::dbu_to_microns [[$tech findLayer $layer] getWidth]]
-        set y [expr {$edge + $inward * $pin_length / 2}]
+        set y [expr {$edge + $inward * ($setback + $pin_length / 2)}]
         place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [list $width $pin_length]
     }
 }
@@ -137,6 +137,6 @@ if {[llength [lsort -unique [concat $north $notch]]] != [llength $all_ports]} {
     error "pin order covers [llength [lsort -unique [concat $north $notch]]] of [llength $all_ports] ports"
 }
 place_row $north $die_top -1
-place_row $notch $notch_top 1
+place_row $notch $notch_top 1 $notch_pin_setback
 
 save_stage 2_grid

@@ -17,6 +17,11 @@ set row_height 0.27
 # the scheduler's returns and requests on the notch's north edge, west to east
 set pin_layers {M3 M5 M7}
 set pin_length 0.2
+
+# The router counts the area outside the notched outline as an obstruction, so a pin that
+# touches the notch edge is a short and an end-of-line fault against it. Notch pins stand
+# this far inside the edge, and the scheduler's wires enter the block by as much.
+set notch_pin_setback 0.075
 set north_pin_order {
     mesh2_* mesh0_*
     ins_* dmd_*
