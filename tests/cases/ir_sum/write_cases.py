@@ -11,7 +11,7 @@ def report(drops, status="pass", extra_items=()):
     items = [{"name": f"drop/{net}", "status": "pass" if percent <= bar else "fail",
               "text": f"{percent:.5g} % (at most {bar:g}), {millivolts:.4g} mV at {instance} ({x:g}, {y:g})"}
              for net, percent, millivolts, instance, x, y, bar in drops]
-    return {"version": 1, "name": "case", "verdict": "PARTIAL", "not_run": [], "figures": {},
+    return {"written_by": "tests/cases/ir_sum/write_cases.py", "version": 1, "name": "case", "verdict": "PARTIAL", "not_run": [], "figures": {},
             "checks": {"ir": {"status": status, "items": items + list(extra_items), "figures": {}, "notes": []}}}
 
 
