@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 
 // Shifts random bits into each scan_in and compares scan_out with them, delayed by the
-// chain's length and inverted by its parity (+lengthN, +invertN, traced from the netlist).
+// chain's length and inverted by its parity (+lengthN and +invertN, from scripts/scan_chains.py).
 module scan_shift_driver #(
   parameter CHAINS = 8,
   parameter WINDOW = 256
