@@ -292,7 +292,7 @@ foreach bus [lsort [dict keys $buses]] {
     # How much of its budget the top leaves over at the worst bit, taken as the flat slack less
     # the slice's own at that bit; clock skew between the two levels falls into it.
     set margin -
-    if {[llength $setup]} {
+    if {[llength $setup] && $budget_max ne "-"} {
         set alone_bit [dict get $ports [lindex $setup 2] alone_setup]
         if {[ps $alone_bit] ne "-"} { set margin [ps [expr {[lindex $setup 0] - $alone_bit}]] }
     }
