@@ -43,10 +43,10 @@ proc port_net {block name} {
     return $net
 }
 
-# Hardened blocks bring chains of their own, joined in the middle of the level's band: the
-# west column from north to south, then the east column from south to north. Both scan ports
-# then meet one of the level's own flops, so no path runs from a block's chain end to scan_out
-# with the block's output budget and the port's both spent in one cycle.
+# Hardened blocks bring chains of their own, joined between runs of the level's flops: the
+# west column from north to south, then the east column from south to north. Every block scan
+# pin and both scan ports then meet one of the level's own flops, which is what the blocks'
+# port budgets assume, so no hop runs straight from one block into the next.
 set blocks {}
 set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
 foreach inst [$block getInsts] {
@@ -87,18 +87,24 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
 
     set previous [port_net $block scan_in\[$chain\]]
-    set half [expr {[llength $blocks] ? [llength $ordered] / 2 : [llength $ordered]}]
-    foreach inst [lrange $ordered 0 [expr {$half - 1}]] {
-        [$inst findITerm SI] connect $previous
-        set output [$inst findITerm QN]
-        if {[$output getNet] eq "NULL"} {
-            $output connect [odb::dbNet_create $block [$inst getName]_scan]
+    set runs [expr {[llength $blocks] + 1}]
+    set lengths {}
+    for {set run 0} {$run < $runs} {incr run} {
+        set first [expr {$run * [llength $ordered] / $runs}]
+        set next [expr {($run + 1) * [llength $ordered] / $runs}]
+        foreach inst [lrange $ordered $first [expr {$next - 1}]] {
+            [$inst findITerm SI] connect $previous
+            set output [$inst findITerm QN]
+            if {[$output getNet] eq "NULL"} {
+                $output connect [odb::dbNet_create $block [$inst getName]_scan]
+            }
+            set previous [$output getNet]
         }
-        set previous [$output getNet]
-    }
+        lappend lengths [expr {$next - $first}]
+        if {$run == [llength $blocks]} break
 
-    # through the blocks, whose scan pins the RTL tied off or left open
-    foreach inst $blocks {
+        # through a block, whose scan pins the RTL tied off or left open
+        set inst [lindex $blocks $run]
         set input [$inst findITerm scan_in\[$chain\]]
         set old [$input getNet]
         $input disconnect
@@ -111,22 +117,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set previous [$output getNet]
     }
 
-    foreach inst [lrange $ordered $half end] {
-        [$inst findITerm SI] connect $previous
-        set output [$inst findITerm QN]
-        if {[$output getNet] eq "NULL"} {
-            $output connect [odb::dbNet_create $block [$inst getName]_scan]
-        }
-        set previous [$output getNet]
-    }
-
     # scan_out leaves the tie that the RTL gave it
     set out_term [$block findBTerm scan_out\[$chain\]]
     set old [$out_term getNet]
     $out_term disconnect
     $out_term connect $previous
     drop_if_unused $old
-    puts "scan chain $chain: $half flops, [llength $blocks] blocks, then [expr {[llength $ordered] - $half}] flops"
+    puts "scan chain $chain: runs of [join $lengths {, }] flops around [llength $blocks] blocks"
 }
 
 save_stage 5_stitch

@@ -94,10 +94,11 @@ proc trace_chain {chain} {
         if {$net eq "NULL"} { error "chain $chain stops at [$inst getName]" }
     }
     if {![reaches_port $net scan_out\[$chain\]]} { error "chain $chain ends at net [$net getName], not at scan_out\[$chain\]" }
-    # both ports meet the level's own flops, so no block's budget meets a port's in one cycle
+    # every block's scan pins and both ports meet the level's own flops, as the budgets assume
     if {[llength $blocks] && ([lindex $order 0] ne "flop" || [lindex $order end] ne "flop")} {
         error "chain $chain starts or ends on a block"
     }
+    if {[string match "*block block*" $order]} { error "chain $chain runs from one block straight into another" }
     list $flops $blocks
 }
 
@@ -148,7 +149,7 @@ check scan {
     if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} { error "chain lengths $lengths" }
     check_chain_blocks $chain_blocks
     format "8 chains of %d to %d flops, %s" [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] \
-        [expr {[llength [lindex $chain_blocks 0]] ? "through [join [lindex $chain_blocks 0] {, }] midway" : "no blocks"}]
+        [expr {[llength [lindex $chain_blocks 0]] ? "with [join [lindex $chain_blocks 0] {, }] between runs of them" : "no blocks"}]
 }
 
 check routing_layers {

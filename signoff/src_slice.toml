@@ -27,31 +27,137 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
-# port budgets, counted from the target clock arrival at the slice's clk pin
+# port budgets, counted from the target clock arrival at the slice's clk pin and set again
+# from flat timing (constraints/src_slice_budgets.sdc)
 [[timing.port]]
-name = ["ret_*", "req_credit*", "rel_credit"]
+name = ["ret_valid"]
 modes = ["func"]
-input_ns = [0.0, 0.270]
+input_ns = [0.07, 0.430]
 
 [[timing.port]]
-name = ["ins_valid", "ins_base*", "ins_stride*", "ins_length*", "dmd_valid", "dmd_addr*", "scan_in*"]
+name = ["ret_tag*"]
 modes = ["func"]
-input_ns = [0.0, 0.280]
+input_ns = [0.05, 0.485]
 
 [[timing.port]]
-name = ["req_valid", "req_chan*", "req_addr*", "req_tag*"]
+name = ["ret_poison"]
+modes = ["func"]
+input_ns = [0.07, 0.435]
+
+[[timing.port]]
+name = ["ret_data*"]
+modes = ["func"]
+input_ns = [0.05, 0.375]
+
+[[timing.port]]
+name = ["req_valid"]
+modes = ["func"]
+output_ns = [0.0, 0.320]
+
+[[timing.port]]
+name = ["req_chan*", "req_addr*"]
 modes = ["func"]
 output_ns = [0.0, 0.255]
 
 [[timing.port]]
-name = ["rel_valid", "rel_addr*", "rel_data*", "rel_poison", "rel_dmd"]
+name = ["req_tag*"]
+modes = ["func"]
+output_ns = [0.0, 0.340]
+
+[[timing.port]]
+name = ["req_credit*"]
+modes = ["func"]
+input_ns = [0.02, 0.440]
+
+[[timing.port]]
+name = ["rel_valid"]
+modes = ["func"]
+output_ns = [0.0, 0.305]
+
+[[timing.port]]
+name = ["rel_addr*"]
+modes = ["func"]
+output_ns = [0.0, 0.235]
+
+[[timing.port]]
+name = ["rel_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = ["rel_poison"]
 modes = ["func"]
 output_ns = [0.0, 0.215]
 
 [[timing.port]]
-name = ["ins_credit", "dmd_rsp_*", "slice_ready", "scan_out*"]
+name = ["rel_dmd"]
 modes = ["func"]
-output_ns = [0.0, 0.260]
+output_ns = [0.0, 0.240]
+
+[[timing.port]]
+name = ["rel_credit"]
+modes = ["func"]
+input_ns = [0.03, 0.470]
+
+[[timing.port]]
+name = ["ins_valid"]
+modes = ["func"]
+input_ns = [0.04, 0.390]
+
+[[timing.port]]
+name = ["ins_base*"]
+modes = ["func"]
+input_ns = [0.02, 0.510]
+
+[[timing.port]]
+name = ["ins_stride*"]
+modes = ["func"]
+input_ns = [0.04, 0.455]
+
+[[timing.port]]
+name = ["ins_length*"]
+modes = ["func"]
+input_ns = [0.02, 0.490]
+
+[[timing.port]]
+name = ["ins_credit"]
+modes = ["func"]
+output_ns = [0.01, 0.325]
+
+[[timing.port]]
+name = ["slice_ready"]
+modes = ["func"]
+output_ns = [0.01, 0.310]
+
+[[timing.port]]
+name = ["dmd_valid"]
+modes = ["func"]
+input_ns = [0.04, 0.420]
+
+[[timing.port]]
+name = ["dmd_addr*"]
+modes = ["func"]
+input_ns = [0.05, 0.510]
+
+[[timing.port]]
+name = ["dmd_rsp_valid"]
+modes = ["func"]
+output_ns = [0.0, 0.510]
+
+[[timing.port]]
+name = ["dmd_rsp_hit"]
+modes = ["func"]
+output_ns = [0.02, 0.525]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.430]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.380]
 
 [[timing.port]]
 name = ["ring_in*", "ring_out*"]
