@@ -200,6 +200,26 @@ early: $(foreach level,$(LEVELS),build/$(level)/$(PLACED_STAGE).def)
 		grep -E '^(PASS|FAIL|OPEN|N/A|  +fail|SIGNOFF)' build/ci/early_$$level.log; \
 	done; exit $$status
 
+# flat timing of the top with the four slices linked in, one session a mode and corner
+FLAT_REPORTS := $(foreach mode,func shift,$(foreach corner,SS FF,build/flat/$(mode)_$(corner).rpt))
+.PHONY: flat-timing
+flat-timing: build/flat/summary.txt
+
+build/jujube_src/10_finish.spef: build/jujube_src/10_finish.odb
+	@test -f $@
+
+build/flat/summary.txt: $(FLAT_REPORTS) scripts/flat_summary.py
+	python3 scripts/flat_summary.py build/flat
+
+build/flat/%.rpt: build/jujube_src/10_finish.v build/jujube_src/10_finish.spef build/src_slice/views/src_slice.v \
+		build/src_slice/views/src_slice_SS.spef build/src_slice/views/src_slice_FF.spef \
+		scripts/flat_timing.tcl flow/platform.tcl flow/macro_views.tcl flow/macros.txt \
+		$(call sdc_files,jujube_src) $(call sdc_files,src_slice)
+	@mkdir -p $(@D)
+	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) REPORT=$@ \
+		$(LAYOUT) -log build/flat/$*.log scripts/flat_timing.tcl > /dev/null || { tail -20 build/flat/$*.log; exit 1; }
+	@grep -E '^(overall|time)' $@
+
 # sign-off: every level from its GDS, the slice before the top, one whole run at a time
 .PHONY: signoff
 signoff: gds views
