@@ -38,6 +38,8 @@ module jujube_src_tb;
   reg scan_clk;
   reg rst_n;
   reg ring_rst_n;
+  reg scan_mode;
+  bit clocks_stopped;
 
   // install
   reg ins_valid;
@@ -84,7 +86,7 @@ module jujube_src_tb;
     .scan_clk(scan_clk),
     .rst_n(rst_n),
     .ring_rst_n(ring_rst_n),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_en(1'b0),
     .scan_in(8'd0),
     .scan_out(scan_out),
@@ -200,18 +202,27 @@ module jujube_src_tb;
   int history_returns [$];
   int history_installs [$];
 
-  // Clocks: clk from +period_ns, the ring at 200 MHz and scan at 100 MHz
+  // Clocks: clk from +period_ns, the ring at 200 MHz and scan at 100 MHz.
+  // clocks_stopped parks clk and ring_clk low for a change of scan_mode.
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.952;
     clk = 0;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (clk || !clocks_stopped)
+        clk = ~clk;
+    end
   end
 
   initial begin
     ring_clk = 0;
     #1.3;
-    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+    forever begin
+      #(RING_PERIOD_NS / 2.0);
+      if (ring_clk || !clocks_stopped)
+        ring_clk = ~ring_clk;
+    end
   end
 
   initial begin
@@ -747,6 +758,8 @@ module jujube_src_tb;
     ring_release_pending = 0;
     rst_n = 0;
     ring_rst_n = 0;
+    scan_mode = 0;
+    clocks_stopped = 0;
     ins_valid = 0;
     ins_base = 0;
     ins_stride = 0;

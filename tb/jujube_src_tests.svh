@@ -66,6 +66,8 @@ task automatic test_lookups();
   double_lookups();
   shared_line();
   early_then_reuse();
+  for (int slice = 0; slice < 4; slice++)
+    promote_every_position(slice);
   drain(4000);
   pool_fill(filled_last);
   if (filled_last != filled_first)
@@ -431,6 +433,44 @@ task automatic shared_line();
   wait_left(second.lines[2], 400);
 endtask
 
+// A promotion in every window position of a stream that holds its 16 lines
+// pending: eight lookups (the promotion limit), their returns, then eight more
+task automatic promote_every_position(int slice);
+  stream_rec stream;
+  int held[$];
+  $display("[%0d] lookups: promotion in every position, slice %0d", cycle, slice);
+  drain(2000);
+  for (int i = 0; i < 16; i++)
+    held.push_back(i);
+  held_stream(slice, random.stride(), 16, held, stream);
+  if (stream == null)
+    return;
+  for (int group = 0; group < 2; group++) begin
+    lookup_rec lookups [$];
+    for (int i = 0; i < 8; i++)
+      agent.plan(stream.lines[group * 8 + i].addr, cycle + 2 + i);
+    for (int i = 0; i < 8; i++) begin
+      while (model.last_lookup == null || model.last_lookup.addr != stream.lines[group * 8 + i].addr)
+        @(negedge clk);
+      lookups.push_back(model.last_lookup);
+    end
+    cycles(12);
+    for (int i = 0; i < 8; i++)
+      release_now(stream.lines[group * 8 + i], 2 + 2 * i);
+    wait_left(stream.lines[group * 8 + 7], 200);
+    for (int i = 0; i < 8; i++) begin
+      line_rec line;
+      line = stream.lines[group * 8 + i];
+      if (!lookups[i].answered || !lookups[i].hit)
+        model.fail($sformatf("lookup of pending %s answered %s", model.describe(line), answer_text(lookups[i])));
+      else if (!(line.t_out >= 0) || !line.out_dmd || line.t_out - line.t_return > PROMOTE_LIMIT)
+        model.fail($sformatf("promoted %s did not reach the mesh port within %0d cycles of its return",
+                             model.describe(line), PROMOTE_LIMIT));
+    end
+  end
+  drain(2000);
+endtask
+
 // DR-3: head pending, next line filled and hit, the one after promoted,
 // then many new allocations in the slice before the head returns
 task automatic early_then_reuse();
@@ -480,6 +520,8 @@ task automatic test_credits();
                          model.total_requests));
   mesh_withheld(0, 1);
   mesh_withheld(3, 0);
+  early_queue(0, 6, 0);
+  early_queue(0, 6, 1);
 endtask
 
 // DR-8: one channel's credits held while every slice has lines for it
@@ -594,6 +636,84 @@ task automatic mesh_withheld(int slice, int credits_left);
   drain(3000);
 endtask
 
+// Filled lines hit by lookups while the mesh port has no credit: every
+// lookup within the queue's 16 lines hits, and the lines leave in the order
+// of their lookups, ahead of in-order lines, as the credits come back.
+// The credits come back one a cycle, so a second call with another gap
+// changes by one cycle how long each line waits in its entry.
+task automatic early_queue(int slice, int count, int gap);
+  stream_rec stream;
+  stream_rec flow;
+  int held[$];
+  lookup_rec lookups [$];
+  longint resume;
+  int waited;
+  $display("[%0d] credits: %0d queued lines on mesh port %0d", cycle, count, slice);
+  held = '{0};
+  held_stream(slice, 1, count + 4, held, stream);
+  if (stream == null)
+    return;
+  for (int i = 1; i <= count + 1; i++)
+    wait_returned(stream.lines[i], 400);
+
+  // in-order lines of another stream use the credits down to the last one
+  mesh.hold[slice] = 1;
+  install_in_slice(slice, random.address(), 1, 40, flow);
+  waited = 0;
+  while (model.mesh_credits[slice] > 1 && waited < 600) begin
+    @(negedge clk);
+    waited++;
+  end
+  cycles(20);
+
+  // the first hit takes the last credit, the others wait
+  agent.plan(stream.lines[1].addr, cycle + 2);
+  cycles(20);
+  if (model.mesh_credits[slice] != 0)
+    model.fail($sformatf("an early line did not take the last credit of port %0d", slice));
+  for (int i = 0; i < count; i++)
+    agent.plan(stream.lines[2 + i].addr, cycle + 2 + i);
+  for (int i = 0; i < count; i++) begin
+    while (model.last_lookup == null || model.last_lookup.addr != stream.lines[2 + i].addr)
+      @(negedge clk);
+    lookups.push_back(model.last_lookup);
+  end
+  cycles(20);
+  for (int i = 0; i < count; i++) begin
+    line_rec line;
+    line = stream.lines[2 + i];
+    if (!lookups[i].answered || !lookups[i].hit)
+      model.fail($sformatf("lookup %0d of %0d on filled %s answered %s with the mesh port out of credits", i + 1, count,
+                           model.describe(line), answer_text(lookups[i])));
+    if (line.t_out >= 0)
+      model.fail($sformatf("%s left with no mesh credit", model.describe(line)));
+  end
+
+  cycles(gap);
+  resume = cycle;
+  mesh.hold[slice] = 0;
+  for (int i = 0; i < count; i++)
+    if (lookups[i].hit)
+      wait_left(stream.lines[2 + i], 200);
+  for (int i = 0; i < count; i++) begin
+    line_rec line;
+    line = stream.lines[2 + i];
+    if (!lookups[i].hit || !(line.t_out >= 0))
+      continue;
+    if (!line.out_dmd)
+      model.fail($sformatf("queued %s left in stream order", model.describe(line)));
+    for (int j = 0; j < i; j++)
+      if (lookups[j].hit && stream.lines[2 + j].t_out >= line.t_out)
+        model.fail($sformatf("queued line %0d left at %0d, not after line %0d at %0d", 2 + i, line.t_out, 2 + j,
+                             stream.lines[2 + j].t_out));
+    foreach (flow.lines[k])
+      if (flow.lines[k].t_out >= resume && flow.lines[k].t_out < line.t_out)
+        model.fail($sformatf("in-order %s left before queued %s", model.describe(flow.lines[k]), model.describe(line)));
+  end
+  release_now(stream.lines[0], 2);
+  drain(3000);
+endtask
+
 // Poison on every path, and stray returns
 task automatic test_poison();
   stream_rec stream;
@@ -671,6 +791,8 @@ task automatic test_poison();
   end
   drain(2000);
 
+  strays_every_slot(10);
+
   $display("[%0d] poison: stray return to a free line", cycle);
   begin
     bit [15:0] free_tag;
@@ -686,6 +808,60 @@ task automatic test_poison();
   random_traffic(1200, 100, 25);
   drain(6000);
   check_registers("end of the poison run");
+endtask
+
+// A second return for every filled line of streams in the lowest slots of
+// every slice, with other data and poison: each is dropped as stray
+task automatic strays_every_slot(int per_slice);
+  stream_rec streams [$];
+  int held[$];
+  int strays_before [4];
+  $display("[%0d] poison: stray returns to filled lines in %0d slots of every slice", cycle, per_slice);
+  drain(2000);
+  for (int s = 0; s < 4; s++)
+    strays_before[s] = model.strays[s];
+  for (int i = 0; i < 4 * per_slice; i++) begin
+    stream_rec stream;
+    addr_t base;
+    base = random.address();
+    scheduler.hold(base);
+    install(base, random.stride(), 16, stream);
+    if (stream != null)
+      streams.push_back(stream);
+  end
+  foreach (streams[i])
+    for (int line = 1; line < 16; line++)
+      wait_returned(streams[i].lines[line], 600);
+
+  // one stray per slice per cycle, each slice on its own channel
+  for (int line = 1; line < 16; line++)
+    for (int round = 0; round < per_slice; round++) begin
+      int seen [4];
+      longint at;
+      at = cycle + 3;
+      seen = '{0, 0, 0, 0};
+      foreach (streams[i]) begin
+        line_rec target;
+        int slice;
+        slice = streams[i].slice;
+        if (slice < 0)
+          continue;
+        seen[slice]++;
+        if (seen[slice] != round + 1)
+          continue;
+        target = streams[i].lines[line];
+        scheduler.inject((slice + line + round) % 4, target.tag, ~memory.data(target.addr), 1'b1, at);
+      end
+      @(negedge clk);
+    end
+  cycles(10);
+  foreach (streams[i])
+    release_now(streams[i].lines[0], 2 + i);
+  drain(3000);
+  for (int s = 0; s < 4; s++)
+    if (model.strays[s] - strays_before[s] != 15 * per_slice)
+      model.fail($sformatf("bench fault: slice %0d was sent %0d strays, expected %0d", s, model.strays[s] - strays_before[s],
+                           15 * per_slice));
 endtask
 
 // Strides at the limits, wrapping addresses, one-line and illegal installs
@@ -707,6 +883,10 @@ task automatic test_strides();
   install(random.address(), -128, 5, stream);
   install(random.address(), 0, 0, stream);
   drain(3000);
+
+  // a burst of illegal installs takes INS_REJECTS past bit 10, and the
+  // rotation goes on from the slice after the last legal install
+  reject_burst(1100);
 
   // one-line streams back to back
   for (int i = 0; i < 12; i++)
@@ -770,6 +950,36 @@ task automatic test_strides();
   random_traffic(1500, 60, 20);
   drain(4000);
   check_registers("end of the stride run");
+endtask
+
+task automatic reject_burst(int count);
+  stream_rec stream;
+  int expected;
+  int rejects;
+  $display("[%0d] strides: %0d illegal installs back to back", cycle, count);
+  drain(2000);
+  install(random.address(), 3, 2, stream);
+  wait_requested(stream.lines[0], 400);
+  expected = model.next_install_slice();
+  rejects = model.ins_rejects;
+  for (int i = 0; i < count; i++)
+    case (i % 4)
+      0: trainer.plan(random.address(), 0, random.range(1, 100));
+      1: trainer.plan(random.address(), random.range(65, 127), 7);
+      2: trainer.plan(random.address(), -random.range(65, 128), 3);
+      default: trainer.plan(random.address(), random.stride(), 0);
+    endcase
+  while (!trainer.idle())
+    @(negedge clk);
+  if (model.ins_rejects - rejects != count)
+    model.fail($sformatf("bench fault: %0d of %0d illegal installs were taken", model.ins_rejects - rejects, count));
+  install(random.address(), 5, 3, stream);
+  wait_requested(stream.lines[0], 400);
+  if (expected >= 0 && stream.slice != expected)
+    model.fail($sformatf("the install after %0d illegal ones went to slice %0d, the rotation gives slice %0d", count,
+                         stream.slice, expected));
+  drain(2000);
+  check_registers("after the illegal installs");
 endtask
 
 // Register ring accesses in every station
@@ -1046,6 +1256,48 @@ task automatic test_resets();
   cycles(400);
   drain(6000);
   check_registers("after the ring reset");
+  scan_clocking();
+  check_registers("after scan_clk ran the block");
+endtask
+
+// With scan_mode set and clk and ring_clk stopped, scan_clk runs the block:
+// a lookup taken on a scan_clk edge is answered on the seventh edge after it
+task automatic scan_clocking();
+  bit [11:0] id;
+  int answered_at;
+  int answers;
+  $display("[%0d] resets: the block on scan_clk in scan mode", cycle);
+  clocks_stopped = 1;
+  #(RING_PERIOD_NS * 1.0);
+  @(negedge scan_clk);
+  scan_mode = 1;
+  @(negedge scan_clk);
+  id = 12'hC5A;
+  dmd_addr = random.address();
+  dmd_id = id;
+  dmd_valid = 1;
+  if (dmd_ready !== 1'b1)
+    model.fail("dmd_ready is low in scan mode with every slice out of reset");
+  @(negedge scan_clk);
+  dmd_valid = 0;
+  answered_at = -1;
+  answers = 0;
+  for (int edge_count = 1; edge_count <= 12; edge_count++) begin
+    if (dmd_rsp_valid === 1'b1) begin
+      answers++;
+      answered_at = edge_count;
+      if (dmd_rsp_id !== id || dmd_rsp_hit !== 1'b0)
+        model.fail($sformatf("answer on scan_clk gave id %h hit %b, expected id %h miss", dmd_rsp_id, dmd_rsp_hit, id));
+    end
+    @(negedge scan_clk);
+  end
+  if (answers != 1 || answered_at != 7)
+    model.fail($sformatf("a lookup on scan_clk got %0d answers, the last %0d edges after it, expected one after 7",
+                         answers, answered_at));
+  scan_mode = 0;
+  #(period_ns);
+  clocks_stopped = 0;
+  cycles(20);
 endtask
 
 // Two returns for one slice in one cycle
