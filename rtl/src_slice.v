@@ -355,6 +355,7 @@ module src_slice #(
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
+    .scan_mode    (scan_mode),
     .return_valid (ret_valid_q),
     .return_line  (ret_tag_q[13:6]),
     .return_data  (ret_data_q),

@@ -7,6 +7,7 @@ module stream_buf (
   input  wire         clk,
   input  wire         rst,
   input  wire         scan_en,
+  input  wire         scan_mode,
 
   // return in its check cycle
   input  wire         return_valid,
@@ -65,7 +66,9 @@ module stream_buf (
       wire       fill_here = fill_valid & (fill_bank == bank);
       wire       write_here = fill_accept & fill_here;
       wire       read_here = read_enable & (read_line[7:6] == bank);
-      wire       enable = write_here | read_here;
+      // In test mode the SRAMs stay idle, so that shifting neither writes them nor
+      // reads them from the unknown words that the chains carry.
+      wire       enable = (write_here | read_here) & ~scan_mode;
       wire [5:0] addr = fill_here ? fill_line[5:0] : read_line[5:0];
 
       sram_64x256 u_low (
