@@ -53,8 +53,11 @@ set clock_layers M4-M6
 set supply_top M6
 
 # power grid: M1 and M2 rails, M5 and M6 straps, pins on M6
-# M6 straps stand twice as far apart as M5 ones, to leave M6 free for the buses that cross the inner SRAM column.
-set m5_straps {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+# M6 straps stand four times as far apart as M5 ones, to leave M6 free for the buses that cross
+# the inner SRAM column. At a 5.4 um M5 pitch the rails at the edges of the SRAM gaps ran up to
+# 4 um to a strap, and the bank muxes there dropped 1.14% (sign-off of d57bae4); at 2.7 um no
+# rail runs more than 1.5 um.
+set m5_straps {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3}
 set m6_straps {-width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513}
 
 # placement
