@@ -121,12 +121,24 @@ figure fails, and so does a run whose listed inputs differ from the current
 files. This matters where one level misses its share: the top's worst drop
 can lie in the spine, far from the slices, and the chip still meets 3%.
 
-On the current design it fails, because neither run has an ``ir`` result yet.
-The slice's run in ``build/signoff/src_slice_full`` had not reached the check,
+On the current design it fails, because neither level has a finished run.
+The slice's whole run in ``build/signoff/src_slice_full`` printed its ``ir``
+check and then ended at 12:49 without a verdict and without ``report.json``,
 and no top run has been made::
 
     ir_sum FAIL: build/signoff/src_slice_full/report.json: [Errno 2] No such file or directory
     ir_sum FAIL: build/signoff/jujube_src/report.json: [Errno 2] No such file or directory
+
+The slice's printed result already misses its share on both rails::
+
+    FAIL  ir           0 of 2 items passed, 2175 s
+            fail drop/VDD: 1.1419 % (at most 1), 7.99 mV at hold19078 (35.667, 81.81)
+            fail drop/VSS: 1.1103 % (at most 1), 7.77 mV at rebuffer14250 (35.613, 81)
+
+The worst cells stand just east of the outer SRAM column. If these figures
+hold, the chip meets 3% only where the top's drop at the slices' pins stays
+within 1.86% on VDD and 1.89% on VSS, which is what the sum will judge once
+both runs are whole.
 
 The hand-written cases in ``tests/cases/ir_sum`` give:
 
@@ -205,6 +217,6 @@ Weaknesses of the checks
 Not run
 -------
 
-The IR sum on real figures waits for the slice's ``ir`` result and a top
-sign-off run. The reset check was not run in mid-traffic, which the main
+The IR sum on real figures waits for a whole slice run that writes its report
+and for a top sign-off run. The reset check was not run in mid-traffic, which the main
 testbench covers.
