@@ -135,10 +135,10 @@ The slice's printed result already misses its share on both rails::
             fail drop/VDD: 1.1419 % (at most 1), 7.99 mV at hold19078 (35.667, 81.81)
             fail drop/VSS: 1.1103 % (at most 1), 7.77 mV at rebuffer14250 (35.613, 81)
 
-The worst cells stand just east of the outer SRAM column. If these figures
-hold, the chip meets 3% only where the top's drop at the slices' pins stays
-within 1.86% on VDD and 1.89% on VSS, which is what the sum will judge once
-both runs are whole.
+The worst cells stand in the rows between the two SRAM columns, at the outer
+column's halo. If these figures hold, the chip meets 3% only where the top's
+drop at the slices' pins stays within 1.86% on VDD and 1.89% on VSS, which is
+what the sum will judge once both runs are whole.
 
 The hand-written cases in ``tests/cases/ir_sum`` give:
 
