@@ -220,11 +220,85 @@ build/flat/%.rpt: build/jujube_src/10_finish.v build/jujube_src/10_finish.spef b
 		$(LAYOUT) -log build/flat/$*.log scripts/flat_timing.tcl > /dev/null || { tail -20 build/flat/$*.log; exit 1; }
 	@grep -E '^(overall|time)' $@
 
-# sign-off: every level from its GDS, the slice before the top, one whole run at a time
-.PHONY: signoff
+# the project's own checks beside sign-off: scan shift, unknown outputs after reset and the
+# IR drop summed over the levels; each reads what the flow and sign-off left in build/
+.PHONY: scan-shift scan-shift-slice scan-shift-top reset-x reset-x-rtl reset-x-netlist ir-sum
+
+CHECKS := build/checks
+CELL_MODELS := $(CHECKS)/models/asap7_cells.v
+
+$(CELL_MODELS): scripts/cell_models.py
+	python3 scripts/cell_models.py $@
+
+# scan shift through the routed netlists, the top with the slice's own routed netlist
+SCAN_NETLIST_src_slice ?= build/src_slice/10_finish.v
+SCAN_NETLIST_jujube_src ?= build/jujube_src/10_finish.v
+SLICE_NETLIST := build/src_slice/views/src_slice.v
+scan_blocks_src_slice :=
+scan_blocks_jujube_src := --block src_slice=$(SLICE_NETLIST) --stitch-log src_slice=build/src_slice/5_stitch.log
+scan_files_jujube_src := $(SLICE_NETLIST)
+scan_bench_src_slice := scan_shift_slice_tb
+scan_bench_jujube_src := scan_shift_top_tb
+
+define scan_shift_rule
+scan-shift-$(2): $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/scan_$(1)
+	@status=0; \
+	python3 scripts/scan_chains.py $$(SCAN_NETLIST_$(1)) --top $(1) $(scan_blocks_$(1)) \
+		--stitch-log $(1)=build/$(1)/5_stitch.log --models $(CELL_MODELS) tb/scan_sram_64x256.v \
+		--plusargs $(CHECKS)/scan_$(1)/chains.args > $(CHECKS)/scan_$(1)/chains.log 2>&1 || status=1; \
+	cat $(CHECKS)/scan_$(1)/chains.log; \
+	for resets in released asserted; do \
+		$(SIMULATE_NETLIST) --seed 1 --top $(scan_bench_$(1)) -f $(CHECKS)/scan_$(1)/chains.args \
+			$$$$(test $$$$resets = asserted && echo +resets_asserted) $(CELL_MODELS) tb/scan_sram_64x256.v \
+			$(scan_files_$(1)) $$(SCAN_NETLIST_$(1)) tb/scan_shift_tb.sv > $(CHECKS)/scan_$(1)/sim_$$$$resets.log 2>&1 || status=1; \
+		grep -E '^(chain [0-9]+: FAIL|scan shift|ERROR)' $(CHECKS)/scan_$(1)/sim_$$$$resets.log \
+			|| tail -5 $(CHECKS)/scan_$(1)/sim_$$$$resets.log; \
+	done; exit $$$$status
+endef
+$(eval $(call scan_shift_rule,src_slice,slice))
+$(eval $(call scan_shift_rule,jujube_src,top))
+scan-shift: scan-shift-slice scan-shift-top
+
+# control outputs known after each reset, from X: the RTL, then the routed netlists
+RESET_RTL_FILES ?= $(RTL_FILES)
+reset_levels := slice top
+reset_netlist_slice := build/src_slice/10_finish.v
+reset_netlist_top := $(SLICE_NETLIST) build/jujube_src/10_finish.v
+
+reset-x: reset-x-rtl reset-x-netlist
+
+reset-x-rtl:
+	@mkdir -p $(CHECKS)/reset_rtl
+	@status=0; for level in $(reset_levels); do \
+		$(SIMULATE) --seed 1 --top reset_x_$${level}_tb $(RESET_RTL_FILES) tb/models/*.v tb/reset_x_tb.sv \
+			> $(CHECKS)/reset_rtl/$$level.log 2>&1 || status=1; \
+		echo "RTL, $$level:"; grep -E '^(FAIL|reset x|ERROR)' $(CHECKS)/reset_rtl/$$level.log || tail -5 $(CHECKS)/reset_rtl/$$level.log; \
+	done; exit $$status
+
+reset-x-netlist: $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/reset_netlist
+	@status=0; for level in $(reset_levels); do \
+		if [ $$level = slice ]; then netlist="$(reset_netlist_slice)"; else netlist="$(reset_netlist_top)"; fi; \
+		$(SIMULATE_NETLIST) --seed 1 --top reset_x_$${level}_tb $(CELL_MODELS) tb/models/fakeram7_64x256.v $$netlist \
+			tb/reset_x_tb.sv > $(CHECKS)/reset_netlist/$$level.log 2>&1 || status=1; \
+		echo "routed netlist, $$level:"; grep -E '^(FAIL|reset x|ERROR)' $(CHECKS)/reset_netlist/$$level.log || tail -5 $(CHECKS)/reset_netlist/$$level.log; \
+	done; exit $$status
+
+# static IR drop of both levels' sign-off runs, added per rail
+IR_SLICE_RUN ?= build/signoff/src_slice
+IR_TOP_RUN ?= build/signoff/jujube_src
+ir-sum:
+	python3 scripts/ir_sum.py --slice $(IR_SLICE_RUN) --top $(IR_TOP_RUN)
+
+# Sign-off: every level from its GDS, the slice before the top, one whole run at a time, then
+# the project's own checks. Only SIGNOFF PASS at every level and passing checks sign it off.
+.PHONY: signoff own-checks
+own-checks: check-floorplan gate flat-timing scan-shift reset-x ir-sum
+
 signoff: gds views
-	signoff run signoff/src_slice.toml -j 6 > build/signoff_src_slice.log 2>&1 || true
-	tail -3 build/signoff_src_slice.log
-	signoff run signoff/jujube_src.toml -j 6 > build/signoff_jujube_src.log 2>&1 || true
-	tail -3 build/signoff_jujube_src.log
-	! grep -q 'SIGNOFF FAIL\|SIGNOFF ERROR' build/signoff_src_slice.log build/signoff_jujube_src.log
+	@status=0; for level in $(LEVELS); do \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) > build/signoff_$$level.log 2>&1; \
+		grep -E '^(FAIL|OPEN|  +fail)' build/signoff_$$level.log; tail -1 build/signoff_$$level.log; \
+		grep -q '^SIGNOFF PASS' build/signoff_$$level.log || status=1; \
+	done; $(MAKE) -k own-checks || status=1; exit $$status
