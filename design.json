@@ -80,7 +80,8 @@
       "+test=ring +seed=6",
       "+test=resets +seed=7",
       "+test=collision +seed=8",
-      "+test=random +seed=9"
+      "+test=random +seed=9",
+      "+test=queue +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

@@ -75,7 +75,8 @@
       "+test=ring +seed=6",
       "+test=resets +seed=7",
       "+test=collision +seed=8",
-      "+test=random +seed=9"
+      "+test=random +seed=9",
+      "+test=queue +seed=10"
     ],
     "instance": "dut.u_slice0"
   },

@@ -804,6 +804,7 @@ module jujube_src_tb;
       "workload":  test_workload();
       "lookups":   test_lookups();
       "credits":   test_credits();
+      "queue":     test_queue();
       "poison":    test_poison();
       "strides":   test_strides();
       "ring":      test_ring();

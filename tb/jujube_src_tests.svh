@@ -524,6 +524,13 @@ task automatic test_credits();
   early_queue(0, 6, 1);
 endtask
 
+// Queued lines beyond eight, up to the 14 that one stream with its head
+// pending can give
+task automatic test_queue();
+  early_queue(2, 14, 0);
+  early_queue(1, 9, 0);
+endtask
+
 // DR-8: one channel's credits held while every slice has lines for it
 task automatic channel_starved(int channel);
   longint baseline [4];
