@@ -110,11 +110,13 @@ A stream holds a line, for the purpose of lookups, from the cycle in which
 the line's request appears at a ``reqC`` port. A lookup taken in that cycle or
 later is compared with it.
 
-Each slice keeps at most 8 promoted lines that wait for their return, and at
-most 16 lines queued for early release (filled lines hit by a lookup, and
-promoted lines whose return found no mesh credit). A lookup that would need a
-ninth promoted line or a seventeenth queued line answers miss and changes
-nothing. Queued lines leave lowest entry first.
+Each slice has an early queue of 16 entries. Every promoted line holds one
+from its lookup until it leaves, since its return may find no mesh credit,
+and every filled line hit by a lookup holds one until it leaves. At most 8 of
+them are promoted lines. A lookup that would need a ninth promoted line or a
+seventeenth entry answers miss and changes nothing. For example, with 3
+promoted lines outstanding, 13 filled hits can wait, and the fourteenth
+answers miss. Queued lines leave lowest entry first.
 
 Requests
 ~~~~~~~~

@@ -155,10 +155,14 @@ module release_arb #(
   reg [127:0] early_line_q;
 
   reg [3:0] promoted_count;
-  reg [3:0] queued_count;
+  reg [4:0] queued_count;
 
-  assign promote_room = promoted_count < 4'd8;
-  assign queue_room = queued_count < 4'd8;
+  // A promoted line keeps an entry in reserve until it leaves, since its return may find
+  // no credit, and a queued hit takes any entry left over.
+  wire [4:0] early_count = {1'b0, promoted_count} + queued_count;
+
+  assign promote_room = (promoted_count < 4'd8) & (early_count < 5'd16);
+  assign queue_room = early_count < 5'd16;
 
   // early candidates
   wire [15:0] early_ready;
@@ -370,13 +374,13 @@ module release_arb #(
   always @(posedge clk) begin
     if (rst) begin
       promoted_count <= 4'd0;
-      queued_count <= 4'd0;
+      queued_count <= 5'd0;
       credits <= 5'd16;
       order_previous <= {STREAMS{1'b0}};
     end
     else begin
       promoted_count <= promoted_count + {3'd0, lookup_promote} - {3'd0, promoted_sent};
-      queued_count <= queued_count + {3'd0, lookup_queue} - {3'd0, queued_sent};
+      queued_count <= queued_count + {4'd0, lookup_queue} - {4'd0, queued_sent};
       credits <= credits + {4'd0, credit_return} + {4'd0, refund} - {4'd0, taken};
       if (order_take)
         order_previous <= order_pick;
