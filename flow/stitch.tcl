@@ -15,6 +15,14 @@ foreach inst [$block getInsts] {
 set flops [lsort -integer -index 2 $flops]
 set strip [ord::microns_to_dbu $scan_strip]
 
+# The ring_clk tree is a few hundred ps shorter than clk's, and in shift both carry scan_clk,
+# so a hop from a ring flop into a clk flop would need that much hold padding. Each chain
+# takes its band's ring flops last, so it only ever hops from the late tree to the early one.
+set ring_flops [dict create]
+foreach cell [all_registers -clock ring_clk -cells] {
+    dict set ring_flops [sta::sta_to_db_inst $cell] 1
+}
+
 # A synchronizer's first stage must feed its second stage alone, so no chain ends on a flop
 # whose output reaches only the D pin of another flop.
 proc feeds_one_flop {inst} {
@@ -80,6 +88,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         lappend ordered [list $inst [expr {$row % 2 ? -$x : $x}] $row]
     }
     set ordered [lmap flop [lsort -integer -index 2 [lsort -integer -index 1 $ordered]] { lindex $flop 0 }]
+    set late {}
+    set early {}
+    foreach inst $ordered {
+        if {[dict exists $ring_flops $inst]} { lappend early $inst } else { lappend late $inst }
+    }
+    set ordered [concat $late $early]
 
     # last flop: walk back past synchronizer first stages
     set last [expr {[llength $ordered] - 1}]
@@ -123,7 +137,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $out_term disconnect
     $out_term connect $previous
     drop_if_unused $old
-    puts "scan chain $chain: runs of [join $lengths {, }] flops around [llength $blocks] blocks"
+    puts "scan chain $chain: runs of [join $lengths {, }] flops around [llength $blocks] blocks, the last [llength $early] on ring_clk"
 }
 
 save_stage 5_stitch
