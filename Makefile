@@ -245,12 +245,12 @@ scan-shift-$(2): $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/scan_$(1)
 	@status=0; \
 	python3 scripts/scan_chains.py $$(SCAN_NETLIST_$(1)) --top $(1) $(scan_blocks_$(1)) \
-		--stitch-log $(1)=build/$(1)/5_stitch.log --models $(CELL_MODELS) tb/scan_sram_64x256.v \
+		--stitch-log $(1)=build/$(1)/5_stitch.log --models $(CELL_MODELS) tb/models/fakeram7_64x256.v \
 		--plusargs $(CHECKS)/scan_$(1)/chains.args > $(CHECKS)/scan_$(1)/chains.log 2>&1 || status=1; \
 	cat $(CHECKS)/scan_$(1)/chains.log; \
 	for resets in released asserted; do \
 		$(SIMULATE_NETLIST) --seed 1 --top $(scan_bench_$(1)) -f $(CHECKS)/scan_$(1)/chains.args \
-			$$$$(test $$$$resets = asserted && echo +resets_asserted) $(CELL_MODELS) tb/scan_sram_64x256.v \
+			$$$$(test $$$$resets = asserted && echo +resets_asserted) $(CELL_MODELS) tb/models/fakeram7_64x256.v \
 			$(scan_files_$(1)) $$(SCAN_NETLIST_$(1)) tb/scan_shift_tb.sv > $(CHECKS)/scan_$(1)/sim_$$$$resets.log 2>&1 || status=1; \
 		grep -E '^(chain [0-9]+: FAIL|scan shift|ERROR)' $(CHECKS)/scan_$(1)/sim_$$$$resets.log \
 			|| tail -5 $(CHECKS)/scan_$(1)/sim_$$$$resets.log; \

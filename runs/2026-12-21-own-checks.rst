@@ -191,10 +191,18 @@ The SRAMs are not held off in shift. Their ``ce_in`` comes from functional
 flops whose values shift past, and nothing gates it with ``scan_mode``. The
 full SRAM model in ``tb/models`` flags an unknown ``ce_in`` 3,722 times in the
 slice's shift (all 8 SRAMs) and 14,360 times at the top (all 32). The chains
-still shift correctly, so the scan bench uses ``tb/scan_sram_64x256.v``, which
-returns an unknown word and checks nothing. In silicon every shift cycle may
-read or write any SRAM, which costs shift power and loses the SRAMs' contents
-during a scan test.
+still shift correctly, so the scan bench first used a stand-in SRAM that
+returned an unknown word and checked nothing. In silicon every shift cycle
+may read or write any SRAM, which costs shift power and loses the SRAMs'
+contents during a scan test.
+
+``scan_mode`` now holds every SRAM enable low (review row RUN-6), and the
+scan bench runs the full SRAM model. On the slice netlist from before that
+change the check fails, as it should::
+
+    ERROR: tb/models/fakeram7_64x256.v:42: scan_shift_slice_tb.u_dut.u_stream_buf.g_bank[1].u_high.u_ram: ce_in is unknown at time 14343000
+    scan shift: all 8 chains PASS after 1750 cycles, resets asserted
+    make: *** [Makefile:260: scan-shift-slice] Error 1
 
 Weaknesses of the checks
 ------------------------
