@@ -226,9 +226,9 @@ def stitch_lengths(log):
     """Each chain's own flops as the stitch stage printed them."""
     lengths = {}
     for line in Path(log).read_text().splitlines():
-        found = re.match(r"scan chain (\d+): (\d+) flops(?:, (\d+) blocks, then (\d+) flops)?", line)
+        found = re.match(r"scan chain (\d+): runs of ([\d, ]+) flops around \d+ blocks", line)
         if found:
-            lengths[int(found.group(1))] = int(found.group(2)) + int(found.group(4) or 0)
+            lengths[int(found.group(1))] = sum(int(run) for run in found.group(2).split(","))
     return lengths
 
 
