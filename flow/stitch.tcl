@@ -16,8 +16,9 @@ set flops [lsort -integer -index 2 $flops]
 set strip [ord::microns_to_dbu $scan_strip]
 
 # The ring_clk tree is a few hundred ps shorter than clk's, and in shift both carry scan_clk,
-# so a hop from a ring flop into a clk flop would need that much hold padding. Each chain
-# takes its band's ring flops last, so it only ever hops from the late tree to the early one.
+# so a hop from a ring flop into a clk flop needs that much hold padding. Each chain takes its
+# band's ring flops together near its end and makes that hop once, into one clk flop that
+# ends the chain, so that no ring_clk flop drives a port timed on clk.
 set ring_flops [dict create]
 foreach cell [all_registers -clock ring_clk -cells] {
     dict set ring_flops [sta::sta_to_db_inst $cell] 1
@@ -93,7 +94,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     foreach inst $ordered {
         if {[dict exists $ring_flops $inst]} { lappend early $inst } else { lappend late $inst }
     }
-    set ordered [concat $late $early]
+    if {[llength $early] && [llength $late]} {
+        set ordered [concat [lrange $late 0 end-1] $early [lrange $late end end]]
+    }
 
     # last flop: walk back past synchronizer first stages
     set last [expr {[llength $ordered] - 1}]
@@ -137,7 +140,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $out_term disconnect
     $out_term connect $previous
     drop_if_unused $old
-    puts "scan chain $chain: runs of [join $lengths {, }] flops around [llength $blocks] blocks, the last [llength $early] on ring_clk"
+    puts "scan chain $chain: runs of [join $lengths {, }] flops around [llength $blocks] blocks, [llength $early] on ring_clk before the last"
 }
 
 save_stage 5_stitch
