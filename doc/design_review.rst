@@ -205,6 +205,44 @@ Found in the first runs
        router 15,274 markers in the pin rows.
      - high
      - Pins now stand on free tracks of their layers, three tracks apart,
-       placed after the power grid: 3,720 markers remain, all where the
-       notch pins meet the notch edge. Open.
-     - Top detailed route (:doc:`../runs/2026-12-21-first-route`)
+       placed after the power grid. That left 3,720 markers, all where the
+       notch pins meet the notch edge, which the router counts as an
+       obstruction. Notch pins now stand 0.075 um inside that edge.
+     - Top detailed route, no markers (:doc:`../runs/2026-12-21-rebudget`);
+       the floorplan check holds the notch pins to the setback
+   * - RUN-3
+     - The top's chains ended on a slice's chain, so the path to
+       ``scan_out[0]`` spent the slice's 260 ps output budget and the
+       port's 380 ps in one cycle: -9.2 ps at SS.
+     - medium
+     - The top's chains pass runs of spine flops between every two slices
+       and at both ports, which is also what the slice's scan budgets
+       assume.
+     - Top route (:doc:`../runs/2026-12-21-rebudget`); the floorplan check
+       fails a chain that starts, ends or runs straight from block to
+       block (seen failing on the two earlier top databases)
+   * - RUN-4
+     - Flat timing of the routed top showed the spine's part of most slice
+       port paths 120 to 250 ps over its budget, hidden only by the
+       slice's own slack (``dmd_addr`` took 473 ps against 280).
+     - medium
+     - The one rebudget from flat timing (``doc/plan.rst``, port budgets).
+     - ``make flat-timing``, before and after
+       (:doc:`../runs/2026-12-21-flat-timing`,
+       :doc:`../runs/2026-12-21-rebudget`)
+   * - RUN-5
+     - The slice's static drop was 1.14% on VDD and 1.11% on VSS against
+       its 1% share, at the bank muxes between the SRAM columns, whose rails
+       ran up to 4 um to the nearest M5 strap.
+     - medium
+     - M5 straps at half the pitch (2.7 um).
+     - Sign-off ``ir`` of the slice and ``make ir-sum``
+       (:doc:`../runs/2026-12-21-rebudget`)
+   * - RUN-6
+     - In scan shift the SRAMs' enables came from shifting flops, so every
+       shift cycle could write or read them, and the SRAM model saw an
+       unknown ``ce_in`` 3,722 times in the slice.
+     - medium
+     - ``scan_mode`` holds every SRAM enable low.
+     - ``make scan-shift`` with the full SRAM model, which fails on an
+       unknown enable (seen failing on the netlist before the fix)

@@ -164,8 +164,15 @@ synchronized reset synchronously, because ASAP7 has no scan flop with an
 asynchronous reset.
 
 The scan is full scan with 8 chains in each slice and 8 in the spine, joined
-at the top into 8 chains. Scan flops are SDFHx1, whose chains invert. Clock
-gates are ICGx1 with the test enable on ``scan_en``.
+at the top into 8 chains. Each top chain runs through the four slices with a
+run of spine flops before, between and after them, so every slice scan pin
+and both top scan ports meet a spine flop. In shift mode ``scan_clk`` runs
+down both clock trees, and the ring_clk tree is about 280 ps shorter, so each
+chain takes its ring_clk flops together near its end and hops once from them
+into the clk flop that ends it. Scan flops are SDFHx1, whose chains invert.
+Clock gates are ICGx1 with the test enable on ``scan_en``. In test mode
+(``scan_mode`` high) every SRAM enable is held low, so shifting neither
+writes nor reads the SRAMs.
 
 Floorplan
 ---------
@@ -200,20 +207,20 @@ between the levels runs in the spine. The slices use M1 to M6 with their
 power pins on M6, the top routes signals up to M7, and M8 and M9 carry the
 power mesh.
 
-The sizes below are measured on the first routed run with 23 streams
-(``runs/2026-12-21-first-route.rst``), and the outline will be fixed from
-them at RTL freeze.
+The sizes below are measured on the routed layouts of RTL freeze (commit
+``bd1bdb8``, ``runs/2026-12-21-rebudget.rst``), and they fix the outlines.
 
 ==============================  ====================================================
 Item                            Measured
 ==============================  ====================================================
 SRAMs in a slice                8 of 33.25 x 46.8 um, 12,449 um2
-slice cells and taps            10,299 um2 after the scan swap, 11,628 um2 routed
-slice outline                   184.41 x 200.34 um, sized for 63% after the scan
-                                swap (64% placed, 67% routed)
-spine                           150.12 um wide
+slice cells and taps            10,755 um2 placed, 11,522 um2 routed (68,474 cells
+                                from synthesis)
+slice outline                   184.41 x 200.34 um (36,944.7 um2), sized for 63%
+                                after the scan swap (64.2% placed, 66% routed)
+spine                           150.12 um wide, 34,033 cells from synthesis
 die                             521.10 x 408.51 um with a notch of 150.12 x 51.06 um
-                                (one eighth of the height), 205,210 um2
+                                (one eighth of the height), 205,209.4 um2
 channel between slice rows      5.48 um
 ==============================  ====================================================
 
@@ -257,9 +264,43 @@ Ports                                      Spine end                   Worst    
 =========================================  ==========================  ========  =========  ========
 
 Every slice input and output is registered next to its pin, so the slice
-itself needs little of the cycle at its ports. The first top placement showed
-that the spine's side takes more than these budgets on the long north-south
-paths (for example 585 ps to ``dmd_addr`` of the south slices), while the
-slice's side has hundreds of ps to spare. The one rebudget from flat timing
-with extracted parasitics moves that margin across, and its table of every
-port's budget and worst flat slack, before and after, is kept in ``runs/``.
+itself needs little of the cycle at its ports. Flat timing of the first
+routed top, with the four slices linked in and their parasitics read under
+each instance, showed that on most ports the spine's side took 120 to 250 ps
+more than these budgets, while the slice's side had that much to spare
+(``runs/2026-12-21-flat-timing.rst``). We then set the budgets once more from
+those figures. Each maximum became the spine's measured part of the worst
+placement's path plus 20 ps, as far as the slice kept 20 ps of its own
+slack, and ports whose margin was already positive kept their first
+budgets. Each minimum became the flat hold margin at FF less 20 ps, which
+lets the slice drop hold buffers at its inputs. These are the final budgets.
+
+========================================  ================  ==================
+Ports                                     First (ps)        Final (ps)
+========================================  ================  ==================
+``ret_valid``, ``ret_tag`` (in)           270 / 0           430 / 70, 485 / 50
+``ret_poison``, ``ret_data`` (in)         270 / 0           435 / 70, 375 / 50
+``req_valid``, ``req_tag`` (out)          255 / 0           320 / 0, 340 / 0
+``req_chan``, ``req_addr`` (out)          255 / 0           255 / 0
+``req_credit`` (in)                       270 / 0           440 / 20
+``rel_valid``, ``rel_addr`` (out)         215 / 0           305 / 0, 235 / 0
+``rel_data``, ``rel_dmd`` (out)           215 / 0           250 / 0, 240 / 0
+``rel_poison`` (out)                      215 / 0           215 / 0
+``rel_credit`` (in)                       270 / 0           470 / 30
+``ins_valid``, ``ins_base`` (in)          280 / 0           390 / 40, 510 / 20
+``ins_stride``, ``ins_length`` (in)       280 / 0           455 / 40, 490 / 20
+``ins_credit``, ``slice_ready`` (out)     260 / 0           325 / 10, 310 / 10
+``dmd_valid``, ``dmd_addr`` (in)          280 / 0           420 / 40, 510 / 50
+``dmd_rsp_valid``, ``dmd_rsp_hit`` (out)  260 / 0           510 / 0, 525 / 20
+``scan_in`` (in), ``scan_out`` (out)      280 / 0, 260 / 0  430 / 0, 380 / 0
+``ring_in``, ``ring_out``                 2,000 / 0         2,000 / 0
+========================================  ================  ==================
+
+Budgets are given as maximum / minimum delay outside the slice. The return
+data could not take its whole measured part (402 ps) without leaving the
+slice under 63 ps of its own, so it stops at 375 ps, and the crossbar's
+repeaters owe the difference. The top's scan chains pass runs of spine flops
+between every two slices, so the scan budgets, like all others, cover a
+spine register at the far end. The before and after tables of every port's
+budget and worst flat slack are in ``runs/2026-12-21-flat-timing.rst`` and
+``runs/2026-12-21-rebudget.rst``.
