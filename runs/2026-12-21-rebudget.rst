@@ -7,6 +7,17 @@ top's scan and notch fixes, the one rebudget of the slice ports, two RTL
 changes that the bench and the scan check called for, the slice's power
 grid, and a hold fault that one of these changes caused at the top.
 
+The routed top and slice of ``bd1bdb8`` (the top with the slice's abstract
+in its four placements):
+
+.. image:: images/jujube_src_freeze.png
+   :width: 480
+   :alt: the routed top of bd1bdb8
+
+.. image:: images/src_slice_freeze.png
+   :width: 400
+   :alt: the routed slice of bd1bdb8
+
 Runs
 ----
 
