@@ -68,7 +68,8 @@ $(foreach level,$(LEVELS),$(foreach pair,$(STAGE_PAIRS),$(eval $(call stage_rule
 build/%/6_detail_place.def: build/%/6_detail_place.odb
 	@test -f $@
 
-# clock tree, global and detailed routing and fillers, timed at SS and FF
+# clock tree, global and detailed routing, an ECO on the extracted wires, and fillers, timed
+# at SS and FF
 route: route-slice route-top
 route-slice: build/src_slice/10_finish.def
 route-top: build/jujube_src/10_finish.def
@@ -82,7 +83,8 @@ build/$(1)/$(2).sum: $(3) $(call stage_script,$(1),$(2)) $(call route_common,$(1
 build/$(1)/$(2).odb: build/$(1)/$(2).sum
 	$(call run_stage,$(1),$(2)) > /dev/null || { tail -20 build/$(1)/$(2).log; exit 1; }
 endef
-ROUTE_PAIRS := 6_detail_place:7_cts 7_cts:8_global_route 8_global_route:9_detail_route 9_detail_route:10_finish
+ROUTE_PAIRS := 6_detail_place:7_cts 7_cts:8_global_route 8_global_route:9_detail_route 9_detail_route:9_eco \
+	9_eco:10_finish
 $(foreach level,$(LEVELS),$(foreach pair,$(ROUTE_PAIRS),$(eval $(call route_stage_rules,$(level),$(word 2,$(subst :, ,$(pair))),build/$(level)/$(word 1,$(subst :, ,$(pair))).odb))))
 
 build/%/10_finish.def build/%/10_finish.v: build/%/10_finish.odb
@@ -162,12 +164,12 @@ clean:
 
 FORCE:
 
-# CI: the function checks beside the flow, then the gates on the flow's last checkpoint
-# Mutants run at the top alone: its bench and RTL hold every module of both levels, and a
-# second draw at the slice would add about 20 minutes to CI.
-FUNCTION_CHECKS_src_slice := lock,design,bench
+# CI: the function checks beside the flow, then the gates on the flow's last checkpoint.
+# Coverage joined at RTL freeze. Mutants run at the top alone: its bench and RTL hold every
+# module of both levels, and a second draw at the slice would add about 20 minutes to CI.
+FUNCTION_CHECKS_src_slice := lock,design,bench,coverage
 SIGNOFF_CORES := 8
-FUNCTION_CHECKS_jujube_src := lock,design,bench,mutants
+FUNCTION_CHECKS_jujube_src := lock,design,bench,coverage,mutants
 MODES := func shift
 
 .PHONY: check flow-checks gate early signoff-function

@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/corners.tcl
 set ::clock_tree_built 1
-load_corners 9_detail_route
+load_corners 9_eco
 
 # Plain fillers in every gap of the rows: decaps carry M1 of their own, which can break
 # spacing to the routed wires.

@@ -3,7 +3,7 @@
 source flow/common.tcl
 set stage $::env(STAGE)
 set mode $::env(MODE)
-set routed [expr {$stage in {9_detail_route 10_finish}}]
+set routed [expr {$stage in {9_detail_route 9_eco 10_finish}}]
 set ::clock_tree_built $routed
 read_timing_libraries
 read_db $build/$stage.odb
@@ -122,7 +122,8 @@ foreach net {VDD VSS} {
 
 # router markers and unrouted nets, once the level is routed
 if {$routed} {
-    set report [open $build/9_route_drc.rpt]
+    # the ECO's route is the last, and its report counts the whole layout
+    set report [open $build/[expr {$stage eq "9_detail_route" ? "9_route_drc" : "9_eco_drc"}].rpt]
     set markers [regexp -all -line {^violation type:} [read $report]]
     close $report
     verdict router_markers [expr {$markers == 0}] "$markers markers after detailed routing"

@@ -15,3 +15,6 @@ set routing_adjustment {M2-M3 0.25 M4 0.15 M5-M6 0.05}
 
 # detailed route: a run that has not closed in this many seconds is stopped
 set route_time_limit 3600
+
+# ECO on the routed layout: slew and load limits are met with this much in hand (percent)
+set eco_slew_margin 5
