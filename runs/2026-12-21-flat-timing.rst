@@ -194,6 +194,9 @@ large moves on the demand, install and return ports could instead be won
 back on the spine with stronger repeaters; either way the budget then
 matches what the flat run measures.
 
+The budgets that were set from this run, close to these figures, and the
+flat timing after them are in ``2026-12-21-rebudget.rst``.
+
 Not checked or left out
 -----------------------
 
