@@ -6,7 +6,19 @@ load_corners 9_detail_route
 # Slew and load repairs on the extracted wires of the routed layout, which sign-off reads:
 # the estimates that the earlier repairs used fell short of them by a few percent on some
 # long nets. Hold is left alone here, since its margin would pad hundreds of endpoints.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults -for_timing
+# The SPEF keeps the coupling capacitance, which a direct load of the extraction leaves out.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+write_spef $build/9_eco_routed.spef
+read_spef $build/9_eco_routed.spef
+report_check_types -max_slew -max_capacitance -violators
+
+# Sign-off holds the test-mode nets to the slew limits too, which the timer leaves out while
+# case analysis holds them constant, so the repair runs without those constants.
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_mode scan_en}]
+}
+set_mode func
 report_check_types -max_slew -max_capacitance -violators
 
 set block [ord::get_db_block]
@@ -42,8 +54,4 @@ lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $build/9_eco_drc.rpt -droute_time_limit $route_time_limit
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults -for_timing
-report_check_types -max_slew -max_capacitance -violators
-report_worst_slack -max
-report_worst_slack -min
 save_stage 9_eco
