@@ -76,7 +76,8 @@
       "+test=resets +seed=7",
       "+test=collision +seed=8",
       "+test=random +seed=9",
-      "+test=queue +seed=10"
+      "+test=queue +seed=10",
+      "+test=pool +seed=11"
     ],
     "instance": "dut.u_slice0"
   },

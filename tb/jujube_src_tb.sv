@@ -198,6 +198,9 @@ module jujube_src_tb;
   longint requests_on [4];
   longint requests_of_slice [4];
 
+  // pool lines named by the request tags of each slice, cleared by the pool tests
+  bit [255:0] lines_requested [4];
+
   // Model counters at each ring edge, for reads taken in mid-traffic
   int history_returns [$];
   int history_installs [$];
@@ -277,6 +280,7 @@ module jujube_src_tb;
           scheduler.take_request(c, req_addr[c], req_tag[c], cycle);
           requests_on[c]++;
           requests_of_slice[req_tag[c][15:14]]++;
+          lines_requested[req_tag[c][15:14]][req_tag[c][13:6]] = 1'b1;
         end
 
       // transfers
@@ -777,6 +781,7 @@ module jujube_src_tb;
       ret_data[c] = 0;
       requests_on[c] = 0;
       requests_of_slice[c] = 0;
+      lines_requested[c] = '0;
     end
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -805,6 +810,7 @@ module jujube_src_tb;
       "lookups":   test_lookups();
       "credits":   test_credits();
       "queue":     test_queue();
+      "pool":      test_pool();
       "poison":    test_poison();
       "strides":   test_strides();
       "ring":      test_ring();

@@ -81,32 +81,14 @@ endtask
 task automatic pool_fill(output int held_per_slice);
   longint baseline [4];
   int taken;
-  int waited;
   stream_rec stream;
   drain(4000);
-  for (int s = 0; s < 4; s++)
+  for (int s = 0; s < 4; s++) begin
     baseline[s] = requests_of_slice[s];
-  scheduler.hold_every = 1;
-  taken = 0;
-  forever begin
-    int sent;
-    addr_t base;
-    sent = trainer.sent;
-    base = random.address();
-    trainer.plan(base, random.stride(), 40);
-    waited = 0;
-    while (trainer.sent == sent && waited < 200) begin
-      @(negedge clk);
-      waited++;
-    end
-    if (trainer.sent == sent) begin
-      trainer.withdraw();
-      break;
-    end
-    taken++;
-    if (taken > 4 * 40)
-      break;
+    lines_requested[s] = '0;
   end
+  scheduler.hold_every = 1;
+  take_every_slot(40, taken);
   $display("[%0d] pool fill: %0d installs taken before ins_ready stayed low", cycle, taken);
   if (taken % 4 != 0 || taken / 4 < 12 || taken / 4 > 32)
     model.fail($sformatf("ins_ready stayed low after %0d installs; four slices of 12 to 32 slots take a multiple of 4",
@@ -137,8 +119,59 @@ task automatic pool_fill(output int held_per_slice);
     if (requests_of_slice[s] - baseline[s] > 256)
       model.fail($sformatf("slice %0d holds %0d lines, more than its 256 pool lines", s, requests_of_slice[s] - baseline[s]));
   end
+  check_every_line("pool fill", taken / 4);
   scheduler.release_all(cycle);
   drain(8000);
+endtask
+
+// Installs until ins_ready stays low
+task automatic take_every_slot(int length, output int taken);
+  int waited;
+  taken = 0;
+  forever begin
+    int sent;
+    addr_t base;
+    sent = trainer.sent;
+    base = random.address();
+    trainer.plan(base, random.stride(), length);
+    waited = 0;
+    while (trainer.sent == sent && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (trainer.sent == sent) begin
+      trainer.withdraw();
+      break;
+    end
+    taken++;
+    if (taken > 4 * 40)
+      break;
+  end
+endtask
+
+// With every slot taken and no return back, a slice of 16 slots or more has
+// more lines to request in each bank than the bank's 64 pool lines, so every
+// one of its 256 pool lines must be named by a request tag.
+task automatic check_every_line(string when, int slots);
+  if (slots < 16) begin
+    $display("NOTE %s: %0d slots a slice cannot hold every pool line; the check of every line is not made", when, slots);
+    return;
+  end
+  for (int s = 0; s < 4; s++) begin
+    string missing;
+    int count;
+    missing = "";
+    count = 0;
+    for (int line = 0; line < 256; line++)
+      if (!lines_requested[s][line]) begin
+        if (count < 8)
+          missing = {missing, $sformatf(" %0d", line)};
+        count++;
+      end
+    if (count != 0)
+      model.fail($sformatf("%s: slice %0d requested on %0d of its 256 pool lines; never named:%s%s", when, s,
+                           256 - count, missing, count > 8 ? " ..." : ""));
+  end
 endtask
 
 // Misses, a filled hit, a promotion, lookups of sent and promoted lines
@@ -529,6 +562,222 @@ endtask
 task automatic test_queue();
   early_queue(2, 14, 0);
   early_queue(1, 9, 0);
+endtask
+
+// Every pool line taken in every slice, chosen lines leaving early before
+// the next fill, then an early line from every window entry of every slot.
+// Lines 208 to 215 and 240 to 247 of bank 3 differ only in bit 5 of their
+// index, so a line freed under the other's number shows in the next fill.
+task automatic test_pool();
+  int slots;
+  int promoted[$];
+  int filled[$];
+  int none[$];
+  for (int line = 208; line < 216; line++)
+    promoted.push_back(line);
+  for (int line = 240; line < 248; line++)
+    filled.push_back(line);
+  pool_round("every return poisoned, lines 208 to 215 promoted", 1, promoted, 1, slots);
+  pool_round("lines 240 to 247 filled and hit", 0, filled, 0, slots);
+  pool_round("every line once more", 0, none, 0, slots);
+  early_every_entry(slots);
+  check_registers("end of the pool run");
+endtask
+
+// One fill of every slot with the returns held. The chosen pool lines of
+// every slice leave early, promoted or filled and hit, and the rest leave
+// in stream order.
+task automatic pool_round(string what, bit poisoned, int chosen_lines[$], bit promote, output int slots);
+  line_rec chosen [$];
+  int taken;
+  $display("[%0d] pool: %s", cycle, what);
+  drain(4000);
+  for (int s = 0; s < 4; s++)
+    lines_requested[s] = '0;
+  scheduler.hold_every = 1;
+  take_every_slot(16, taken);
+  slots = taken / 4;
+  wait_quiet_requests(100, 3000);
+  check_every_line(what, slots);
+
+  foreach (model.outstanding[tag]) begin
+    line_rec line;
+    line = model.outstanding[tag];
+    if (poisoned)
+      memory.forced_poison[line.addr] = 1'b1;
+    foreach (chosen_lines[i])
+      if (int'(tag[13:6]) == chosen_lines[i])
+        chosen.push_back(line);
+  end
+  if (chosen.size() != 4 * chosen_lines.size())
+    model.fail($sformatf("bench fault: %0d held lines on the chosen pool lines, expected %0d", chosen.size(),
+                         4 * chosen_lines.size()));
+
+  // promoted lines return one a cycle; filled lines are hit after their return
+  if (promote) begin
+    foreach (chosen[i])
+      agent.plan(chosen[i].addr, cycle + 2 + i);
+    cycles(chosen.size() + 20);
+    foreach (chosen[i])
+      release_now(chosen[i], 2 + i);
+  end
+  else begin
+    foreach (chosen[i])
+      release_now(chosen[i], 2 + i);
+    foreach (chosen[i])
+      wait_returned(chosen[i], 400);
+    foreach (chosen[i])
+      agent.plan(chosen[i].addr, cycle + 2 + i);
+  end
+  foreach (chosen[i])
+    wait_left(chosen[i], 200);
+  foreach (chosen[i]) begin
+    line_rec line;
+    line = chosen[i];
+    if (!(line.t_out >= 0))
+      continue;
+    if (!line.out_dmd)
+      model.fail($sformatf("%s on pool line %0d left in stream order, not early", model.describe(line), line.tag[13:6]));
+    else if (promote && line.t_out - line.t_return > PROMOTE_LIMIT)
+      model.fail($sformatf("promoted %s left %0d cycles after its return", model.describe(line),
+                           line.t_out - line.t_return));
+  end
+
+  scheduler.release_all(cycle);
+  drain(8000);
+  if (poisoned)
+    memory.forced_poison.delete();
+endtask
+
+// Two passes over every slot of every slice. In each, four streams are
+// installed at a time, one a slice, and each keeps its slot afterwards with
+// its last line held, so that by the last round every slot has held one.
+// Promoted lines come back after their lookups, and filled lines are hit
+// twice in a row while their head is pending. Every line but the last
+// leaves early exactly once.
+task automatic early_every_entry(int slots);
+  int held[$];
+  int promoted[$];
+  int filled[$];
+  int late[$];
+  held = '{0, 1, 2, 3, 4, 5, 6, 7, 15};
+  promoted = '{0, 1, 2, 3, 4, 5, 6, 7};
+  filled = '{8, 9, 10, 11, 12, 13, 14};
+  entry_pass("lines 0 to 7 promoted, 8 to 14 hit", slots, 16, held, promoted, filled, late);
+  held = '{0, 8, 9, 10, 11, 12, 13, 14, 15, 16};
+  promoted = '{8, 9, 10, 11, 12, 13, 14, 15};
+  filled = '{1, 2, 3, 4, 5, 6, 7};
+  late = '{0};
+  entry_pass("lines 8 to 15 promoted, 1 to 7 hit, then line 0 promoted", slots, 17, held, promoted, filled, late);
+endtask
+
+task automatic entry_pass(string what, int slots, int length, int held[$], int promoted[$], int filled[$], int late[$]);
+  stream_rec keepers [$];
+  stream_rec aligner;
+  bit is_filled [int];
+  foreach (filled[i])
+    is_filled[filled[i]] = 1;
+  $display("[%0d] pool: every slot, %s", cycle, what);
+  drain(4000);
+  install_in_slice(0, random.address(), 1, 1, aligner);
+  drain(2000);
+  for (int slot = 0; slot < slots; slot++) begin
+    stream_rec round [$];
+    longint at;
+    int order;
+
+    // one stream a slice, in rotation order from slice 1; a held line past
+    // the first 16 is requested only once the head has moved
+    for (int k = 1; k <= 4; k++) begin
+      stream_rec stream;
+      addr_t base;
+      int stride;
+      base = random.address();
+      stride = random.stride();
+      foreach (held[i])
+        scheduler.hold(line_address(base, stride, held[i]));
+      install(base, stride, length, stream);
+      if (stream == null)
+        return;
+      round.push_back(stream);
+    end
+    foreach (round[r]) begin
+      foreach (held[i])
+        if (held[i] < 16)
+          wait_held(round[r].lines[held[i]].addr, 600);
+      if (round[r].slice != (r + 1) % 4)
+        model.fail($sformatf("bench fault: slot %0d stream went to slice %0d, the rotation gives %0d", slot,
+                             round[r].slice, (r + 1) % 4));
+    end
+    foreach (round[r])
+      foreach (filled[i])
+        wait_returned(round[r].lines[filled[i]], 400);
+
+    // promotions and two lookups a filled line, then the promoted returns
+    at = cycle + 2;
+    foreach (round[r])
+      foreach (promoted[i]) begin
+        agent.plan(round[r].lines[promoted[i]].addr, at);
+        at++;
+      end
+    foreach (filled[i])
+      foreach (round[r])
+        for (int k = 0; k < 2; k++) begin
+          agent.plan(round[r].lines[filled[i]].addr, at);
+          at++;
+        end
+    while (cycle < at + 10)
+      @(negedge clk);
+    order = 0;
+    foreach (round[r])
+      foreach (promoted[i]) begin
+        release_now(round[r].lines[promoted[i]], 2 + order);
+        order++;
+      end
+
+    // promotions after the others have left
+    if (late.size() != 0) begin
+      foreach (round[r])
+        foreach (promoted[i])
+          wait_left(round[r].lines[promoted[i]], 200);
+      at = cycle + 2;
+      foreach (round[r])
+        foreach (late[i]) begin
+          agent.plan(round[r].lines[late[i]].addr, at);
+          at++;
+        end
+      while (cycle < at + 10)
+        @(negedge clk);
+      order = 0;
+      foreach (round[r])
+        foreach (late[i]) begin
+          release_now(round[r].lines[late[i]], 2 + order);
+          order++;
+        end
+    end
+
+    foreach (round[r])
+      for (int i = 0; i < length - 1; i++) begin
+        line_rec line;
+        line = round[r].lines[i];
+        wait_left(line, 200);
+        if (!(line.t_out >= 0))
+          continue;
+        if (!line.out_dmd)
+          model.fail($sformatf("slot %0d: %s left in stream order, not early", slot, model.describe(line)));
+        else if (!is_filled.exists(i) && line.t_out - line.t_return > PROMOTE_LIMIT)
+          model.fail($sformatf("slot %0d: promoted %s left %0d cycles after its return", slot, model.describe(line),
+                               line.t_out - line.t_return));
+      end
+    foreach (round[r])
+      keepers.push_back(round[r]);
+  end
+
+  foreach (keepers[i]) begin
+    wait_held(keepers[i].lines[length - 1].addr, 200);
+    release_now(keepers[i].lines[length - 1], 2 + i);
+  end
+  drain(4000);
 endtask
 
 // DR-8: one channel's credits held while every slice has lines for it
