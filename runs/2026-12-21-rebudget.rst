@@ -8,7 +8,7 @@ changes that the bench and the scan check called for, the slice's power
 grid, and a hold fault that one of these changes caused at the top.
 
 The routed top and slice of ``bd1bdb8`` (the top with the slice's abstract
-in its four placements):
+in its four placements; the ECO of ``eab8c97`` changed a handful of cells):
 
 .. image:: images/jujube_src_freeze.png
    :width: 480
@@ -38,6 +38,7 @@ Commit          Change                                                Slice setu
                 at 2.7 um
 ``5877592``     ring_clk flops last in each chain; early queue rule   +21.8 / +9.2     +21.1 / +7.3     0
 ``bd1bdb8``     one clk flop ends each chain, after the ring flops    +8.7 / +9.0      +32.9 / +6.4     0
+``eab8c97``     ECO stage on the extracted wires (slew repair)        +8.7 / +9.0      +33.7 / +3.8     0
 ==============  ====================================================  ===============  ===============  ==============
 
 The scan fix at ``669fb9a`` took the one failing endpoint (``scan_out[0]``,
@@ -82,62 +83,64 @@ the spine's measured part of the worst placement's path plus 20 ps, as far
 as the slice kept 20 ps of its own slack, and each minimum the flat hold
 margin at FF less 20 ps. The return data stopped at 375 ps, short of its
 measured 402 ps, so as not to take the slice below 40 ps of its own. The
-"after" columns are ``make flat-timing`` on the layouts of ``bd1bdb8``. Times
+"after" columns are ``make flat-timing`` on the layouts of ``eab8c97``. Times
 are in ps, at SS for setup and FF for hold, the worst bit at the worst of the
 four instances.
 
 =================  =============  ============  =================  ================  ===========  =================  ===================  ==================
 Port               Budget before  Budget after  Flat setup before  Flat setup after  Worst after  Slice alone after  Flat hold FF before  Flat hold FF after
 =================  =============  ============  =================  ================  ===========  =================  ===================  ==================
-``dmd_addr``       280 / 0        510 / 50      175.6              168.1             u_slice3     100.0              98.9                 85.3
-``dmd_rsp_hit``    260 / 0        525 / 20      139.2              226.2             u_slice3     182.1              100.0                93.0
-``dmd_rsp_valid``  260 / 0        510 / 0       208.8              235.0             u_slice3     210.0              76.1                 71.6
-``dmd_valid``      280 / 0        420 / 40      240.8              240.5             u_slice2     261.5              104.5                103.0
-``ins_base``       280 / 0        510 / 20      186.5              182.6             u_slice3     119.7              78.7                 76.3
-``ins_credit``     260 / 0        325 / 10      341.7              384.9             u_slice2     351.1              95.5                 78.5
-``ins_length``     280 / 0        490 / 20      183.0              192.6             u_slice2     180.0              71.5                 86.6
-``ins_stride``     280 / 0        455 / 40      195.3              208.5             u_slice2     213.0              90.7                 82.7
-``ins_valid``      280 / 0        390 / 40      279.0              345.3             u_slice2     300.0              99.9                 91.7
-``rel_addr``       215 / 0        235 / 0       286.8              279.2             u_slice3     297.5              83.7                 83.4
-``rel_credit``     270 / 0        470 / 30      205.7              298.6             u_slice2     228.0              90.8                 93.9
-``rel_data``       215 / 0        250 / 0       84.9               101.8             u_slice3     82.9               107.2                122.4
-``rel_dmd``        215 / 0        240 / 0       441.7              444.5             u_slice3     423.8              64.1                 69.9
-``rel_poison``     215 / 0        215 / 0       134.4              171.4             u_slice3     210.4              196.1                168.7
-``rel_valid``      215 / 0        305 / 0       298.8              316.8             u_slice3     322.0              119.7                110.1
-``req_addr``       255 / 0        255 / 0       277.0              304.9             u_slice0     275.3              65.1                 65.2
-``req_chan``       255 / 0        255 / 0       419.9              392.9             u_slice0     398.9              65.7                 38.6
-``req_credit``     270 / 0        440 / 20      248.1              303.0             u_slice1     228.2              72.2                 66.3
-``req_tag``        255 / 0        340 / 0       233.1              287.5             u_slice1     145.8              54.0                 44.6
-``req_valid``      255 / 0        320 / 0       312.1              409.1             u_slice0     389.1              107.5                51.9
-``ret_data``       270 / 0        375 / 50      149.0              158.3             u_slice1     119.1              93.0                 62.7
-``ret_poison``     270 / 0        435 / 70      251.2              290.8             u_slice0     246.7              118.7                91.3
-``ret_tag``        270 / 0        485 / 50      197.2              191.5             u_slice0     144.4              103.1                78.6
-``ret_valid``      270 / 0        430 / 70      273.8              224.3             u_slice0     183.4              120.6                133.0
-``scan_in``        280 / 0        430 / 0       78.8               170.6             u_slice0     135.3              133.9                110.2
-``scan_out``       260 / 0        380 / 0       78.8               230.4             u_slice0     122.0              113.6                36.9
-``slice_ready``    260 / 0        310 / 10      391.1              365.1             u_slice2     347.9              85.7                 80.9
+``dmd_addr``       280 / 0        510 / 50      175.6              174.9             u_slice2     99.6               98.9                 80.0
+``dmd_rsp_hit``    260 / 0        525 / 20      139.2              209.3             u_slice3     174.0              100.0                99.2
+``dmd_rsp_valid``  260 / 0        510 / 0       208.8              193.2             u_slice3     201.9              76.1                 76.1
+``dmd_valid``      280 / 0        420 / 40      240.8              252.7             u_slice3     261.2              104.5                90.9
+``ins_base``       280 / 0        510 / 20      186.5              186.5             u_slice3     119.1              78.7                 72.5
+``ins_credit``     260 / 0        325 / 10      341.7              375.1             u_slice3     343.0              95.5                 89.5
+``ins_length``     280 / 0        490 / 20      183.0              209.6             u_slice3     179.6              71.5                 81.3
+``ins_stride``     280 / 0        455 / 40      195.3              187.0             u_slice3     212.6              90.7                 83.3
+``ins_valid``      280 / 0        390 / 40      279.0              356.3             u_slice3     299.6              99.9                 83.3
+``rel_addr``       215 / 0        235 / 0       286.8              271.3             u_slice2     266.3              83.7                 93.3
+``rel_credit``     270 / 0        470 / 30      205.7              274.6             u_slice2     227.7              90.8                 92.6
+``rel_data``       215 / 0        250 / 0       84.9               91.9              u_slice2     59.8               107.2                131.6
+``rel_dmd``        215 / 0        240 / 0       441.7              445.6             u_slice3     415.7              64.1                 80.0
+``rel_poison``     215 / 0        215 / 0       134.4              202.1             u_slice2     210.0              196.1                176.7
+``rel_valid``      215 / 0        305 / 0       298.8              332.0             u_slice2     313.9              119.7                118.7
+``req_addr``       255 / 0        255 / 0       277.0              288.2             u_slice1     303.9              65.1                 52.8
+``req_chan``       255 / 0        255 / 0       419.9              404.7             u_slice0     398.4              65.7                 43.9
+``req_credit``     270 / 0        440 / 20      248.1              247.4             u_slice0     228.0              72.2                 86.3
+``req_tag``        255 / 0        340 / 0       233.1              268.4             u_slice1     152.9              54.0                 40.8
+``req_valid``      255 / 0        320 / 0       312.1              429.1             u_slice0     388.7              107.5                68.8
+``ret_data``       270 / 0        375 / 50      149.0              118.7             u_slice0     118.7              93.0                 70.8
+``ret_poison``     270 / 0        435 / 70      251.2              283.3             u_slice0     246.4              118.7                103.7
+``ret_tag``        270 / 0        485 / 50      197.2              181.6             u_slice0     144.1              103.1                85.4
+``ret_valid``      270 / 0        430 / 70      273.8              197.4             u_slice0     183.1              120.6                150.0
+``scan_in``        280 / 0        430 / 0       78.8               168.9             u_slice0     134.9              133.9                116.4
+``scan_out``       260 / 0        380 / 0       78.8               188.7             u_slice3     121.7              113.6                50.5
+``slice_ready``    260 / 0        310 / 10      391.1              319.8             u_slice3     347.6              85.7                 84.1
 =================  =============  ============  =================  ================  ===========  =================  ===================  ==================
 
 Every slice port meets setup and hold flat at every instance, before and
 after. The budgets now describe the flat paths. The spine's part no longer
-exceeds its budget by 120 to 250 ps, and the slice keeps at least 82 ps of
-its own slack at every port. The overall flat figures of ``bd1bdb8``:
+exceeds its budget by 120 to 250 ps, and the slice keeps at least 59 ps of
+its own slack at every port (``rel_data``, the least). The overall flat
+figures of ``eab8c97``:
 
 ======  ======  ========  =========  ==================
 Mode    Corner  WNS (ps)  Hold (ps)  Unconstrained ends
 ======  ======  ========  =========  ==================
-func    SS      +8.8      +24.7      0
-func    FF      +217.4    +6.4       0
-shift   SS      +5591.1   +23.1      0
-shift   FF      +5743.1   +6.4       0
+func    SS      +8.8      +28.4      0
+func    FF      +212.9    +3.8       0
+shift   SS      +5528.1   +28.4      0
+shift   FF      +5710.2   +3.8       0
 ======  ======  ========  =========  ==================
 
-The worst setup path is inside the slices, as it was before. The slices'
-port registers now see the clock 9.7 to 12.0 ps after the spine's registers
-at SS (10.9 to 13.4 ps at FF), against -2.0 to +14.7 ps before::
+The worst setup path is inside the slices, as it was before, and the worst
+hold path is the top's own. The slices' port registers now see the clock 4.6
+to 19.6 ps after the spine's registers at SS (9.9 to 16.8 ps at FF), against
+-2.0 to +14.7 ps before, all within the 30 ps that sign-off allows::
 
-    func   SS  u_slice0  clk  slice 1276  550.3 (539.7 to 560.2)  spine 1296  538.3 (523.9 to 551.1)
-    func   SS  u_slice3  clk  slice 1276  555.5 (544.8 to 565.3)  spine 1292  543.9 (524.2 to 556.1)
+    func   SS  u_slice0  clk  slice 1276  547.3 (536.7 to 557.2)  spine 1296  542.7 (525.6 to 558.1)
+    func   SS  u_slice1  clk  slice 1276  558.6 (547.9 to 568.4)  spine 1296  539.0 (521.2 to 562.3)
 
 RTL changes
 -----------
@@ -175,3 +178,25 @@ SRAM columns. The nearest M5 strap to the west stands over the outer SRAM,
 where the rows end, so those rails ran about 4 um east to the next strap, and
 the drop along one row went from 1.5 mV to 7 mV over those 4 um. The M5
 pitch is now 2.7 um, so no rail runs more than about 1.5 um to a strap.
+
+ECO on the routed layout
+------------------------
+
+The slice's sign-off run of ``bd1bdb8`` failed one net on its slew limit,
+which the repairs before routing had not seen::
+
+    FAIL  electrical   11 of 13 items passed, 995 s
+            fail slew/func/SS: 2 pins over; worst rebuffer9381/A 0.3226 ns (at most 0.32), rebuffer9380/Y 0.32 ns (at most 0.32)
+
+The net is the inverted ``scan_mode`` that holds the SRAM enables low, and an
+INVx1 drove a CKINVDCx20 with eight loads. Case analysis holds it constant in
+both modes, so the flow's timer gave it no slew at all, while sign-off holds
+it to the limit. The new ECO stage (``flow/eco.tcl``) extracts the routed
+wires, reads them back as SPEF so that the coupling capacitance counts, lifts
+the test-mode constants, repairs slew and load with 5% in hand, and routes
+again only the nets of new, resized or moved cells. A first version loaded
+the extraction directly and kept the constants, and it repaired another net
+(``output11862/A`` at 323 ps) but not this one. On the slice the final
+version resized two cells and added one buffer (5 nets routed again), and on
+the top it added three cells (16 nets). The layouts after it are those of
+``eab8c97``.
