@@ -176,3 +176,127 @@ Not run
   running, and were stopped. The survivors above are therefore not proved
   equivalent, and the reasons given for them rest on reading alone.
 - Mutants were run at the top only, not at the slice level.
+
+Slice mutants
+-------------
+
+The slice's own sign-off run of today (commit ``0b4bec0``, whose RTL and
+bench are those of ``5e14061``) caught 23 of the 30 mutants drawn over all
+modules (76.7 %, against 85 %) and 18 of the 20 drawn in control logic. The
+slice level runs the top's bench, and its mutants sit in ``src_slice``, so
+each of the four slices carries the mutant. Where a mutant's text names no
+window entry, we found the register that it changes by printing that
+register from a scratch copy of the bench during the lookups run. That copy
+was not committed.
+
+A new run, ``pool`` (seed 11), holds the new checks:
+
+- It fills every slot of every slice with 16-line streams while the
+  scheduler holds every return, and requires each slice's request tags to
+  name all 256 pool lines. This is done three times. In the first fill every
+  return is poisoned and lines 208 to 215 of each slice are promoted. In the
+  second, lines 240 to 247 are filled and then hit. The third fill checks
+  again that every line came back. The two groups of bank 3 differ only in
+  bit 5 of their index.
+- It then goes twice over every slot of every slice. Four streams are
+  installed at a time, one a slice, and each keeps its slot with its last
+  line held, so that by the last round every slot has held one. Over the two
+  passes every window position is promoted once, and positions 1 to 14 are
+  filled and hit by two lookups in a row while the stream's head is pending.
+  Every line but the last must leave early exactly once, and a promoted line
+  within 11 cycles of its return.
+
+The two pool fills of the lookups run now also require all 256 lines. The
+check is made only with 16 slots a slice or more, because only then does a
+slice have more lines to request in each bank than the bank's 64 pool lines.
+It rests on a slice requesting whenever it has a free pool line and a stream
+with room, which the plan's slice table states and the interface
+specification does not say in words.
+
+Each survivor was first checked by hand. The bench with the pool run was
+built on the mutated netlist of that sign-off run, in which a plusarg
+selects one mutant, and the pool run was repeated with each survivor
+selected:
+
+====  ==============================================  ==============================================  ==================
+No.   Mutant                                          What it changes                                 Pool run
+====  ==============================================  ==============================================  ==================
+3     ``desc_table`` line 392, ``early_write`` of     a filled hit in slot 8, position 6 leaves the   caught (drain
+      entry 134 stuck at 0                            early queue but is never marked sent, so its    timed out with 4
+                                                      stream's head stops there                       streams live)
+7     ``line_pool`` line 140, bit 5 of                line 212 is freed when line 244 is skipped and  caught (second fill
+      ``skip_line_q`` inverted for line 212           not when it is skipped itself                   names 255 lines,
+                                                                                                      212 missing)
+13    ``round_robin`` line 14, slot pick of channel   slot 15 loses its turn on channel 3 whenever a  survives
+      3, ``above[15]`` stuck at 0                     lower slot requests
+22    ``desc_table`` line 431, reset value of one     one entry starts pending instead of empty       survives
+      entry's state, bit 0 inverted
+23    ``desc_table`` line 404, ``lookup_queue`` of    a filled hit in slot 10, position 7 stays       caught (the second
+      entry 167 stuck at 0                            filled, so a second lookup queues it again      lookup sent the line
+                                                                                                      a second time)
+24    ``line_pool`` line 148, line 215 never set      line 215 is never free                          caught (first fill
+      free                                                                                            names 255 lines)
+26    ``desc_table`` line 398, ``state ==             a promoted return in that entry is marked sent  caught (promoted
+      PROMOTED`` stuck at 0 in one entry's            but never reaches the mesh port                 line 14 of a pass 2
+      ``fill_hit_promoted``                                                                           stream never left)
+92    ``desc_table`` line 397, ``fill_valid`` stuck   one entry of a position 3 mod 4 takes a fill    survives
+      at 1 in one entry's ``fill_hit`` (control)      on a cycle with no return
+93    ``line_pool`` line 173, poison write of line    line 109 keeps the poison bit cleared at its    caught (poisoned
+      109 lost (control)                              commit                                          return left with
+                                                                                                      poison 0)
+====  ==============================================  ==============================================  ==================
+
+Three survivors have no check. The reasons come from reading the RTL and
+from the printed registers, and were not proved.
+
+- Mutant 13 changes only the order in which a slice's streams take turns on
+  one channel. The specification leaves the request order among a slice's
+  streams free, and no stream starves, because a stream stops offering once
+  its window is full. This is the same case as mutant 17 at the top.
+- Mutant 22 leaves one entry pending after reset. Its index register has no
+  reset and starts at all ones in the mutants runs, so the entry waits on
+  line 63 of its bank. In the lookups run that entry is first written by a
+  commit at cycle 84, before any return has come back, and the commit
+  overwrites it. To show at the ports, a return to line 63 of the
+  entry's bank would have to arrive before that first commit, and the
+  stream's head would then have to reach the entry with no line requested.
+  A bank's line 63 is only allocated once its other 63 lines are held, which
+  needs most slots of the slice, and we did not find a sequence that does
+  this before the entry's own slot is used.
+- Mutant 92 lets an entry take a fill when ``fill_valid`` is low. On such a
+  cycle the slice's return register holds tag 0, because the crossbar in the
+  spine zeroes the tag of a slice that it does not serve, so the fill line is
+  line 0 of bank 0 and the entry, which waits on bank 3, cannot match. No
+  input at the top's ports reaches it. It would show at the slice's own
+  ports with a tag driven while ``ret_valid`` is low, but the slice is only
+  tested through the top.
+
+With the six caught by hand added to the 23 that the sign-off run caught, the
+slice would stand at 28 of 30 over all modules and 19 of 20 in control
+logic. The earlier runs are unchanged in stimulus (the lookups run only
+gained the every-line check), so no mutant that they caught can be lost.
+This is an inference from the hand runs, not a figure of the sign-off
+command: its own mutants check on this commit did not complete (see below).
+
+The whole bench, run by the sign-off bench check (``--only design,bench -j
+4``), passes at both levels. The pool run simulates 14,262 cycles:
+
+=====  ======================  ======================
+Level  Before (``5e14061``)    After (``5ee0732``)
+=====  ======================  ======================
+slice  10 runs, 22.9 s         11 runs, 25.7 s
+top    not measured            11 runs, 25.3 s
+=====  ======================  ======================
+
+The queue run of the early queue section above now passes at both levels,
+after the release arbiter's change to the early queue.
+
+What was not run for the slice's mutants:
+
+- The sign-off mutants check at the slice (``--only mutants -j 4``) was
+  started three times on commit ``5ee0732`` and stopped each time within two
+  minutes, because the machine's available memory fell under 5 GB while
+  another full sign-off run held about 19 GB. It gave no figure.
+- The top's mutants were not run again with the pool run.
+- The pool run was not run on the synthesized or routed netlists
+  (``gatesim``), and coverage was not measured again.
