@@ -180,8 +180,8 @@ Not run
 Slice mutants
 -------------
 
-The slice's own sign-off run of today (commit ``0b4bec0``, whose RTL and
-bench are those of ``5e14061``) caught 23 of the 30 mutants drawn over all
+The slice's own sign-off runs of ``bd1bdb8`` and ``eab8c97`` (the same RTL
+and bench) each caught 23 of the 30 mutants drawn over all
 modules (76.7 %, against 85 %) and 18 of the 20 drawn in control logic. The
 slice level runs the top's bench, and its mutants sit in ``src_slice``, so
 each of the four slices carries the mutant. Where a mutant's text names no
