@@ -95,7 +95,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         if {[dict exists $ring_flops $inst]} { lappend early $inst } else { lappend late $inst }
     }
     if {[llength $early] && [llength $late]} {
-        set ordered [concat [lrange $late 0 end-1] $early [lrange $late end end]]
+        set end [llength $late]
+        while {[incr end -1] > 0 && [feeds_one_flop [lindex $late $end]]} {}
+        set ordered [concat [lreplace $late $end $end] $early [list [lindex $late $end]]]
     }
 
     # last flop: walk back past synchronizer first stages
@@ -120,7 +122,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         lappend lengths [expr {$next - $first}]
         if {$run == [llength $blocks]} break
 
-        # through a block, whose scan pins the RTL tied off or left open
+        # through a block, whose scan pins leave the RTL's own connections
         set inst [lindex $blocks $run]
         set input [$inst findITerm scan_in\[$chain\]]
         set old [$input getNet]

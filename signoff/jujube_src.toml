@@ -29,9 +29,9 @@ lib = { slow = "build/src_slice/views/src_slice_SS.lib", typical = "build/src_sl
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement, which also rewires the slices' scan inputs that the RTL chains from slice to slice"
 
 # scan pins in functional mode are timed as clk ports at the mesh budget
 [[timing.port]]
