@@ -95,9 +95,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         if {[dict exists $ring_flops $inst]} { lappend early $inst } else { lappend late $inst }
     }
     if {[llength $early] && [llength $late]} {
-        set end [llength $late]
-        while {[incr end -1] > 0 && [feeds_one_flop [lindex $late $end]]} {}
-        set ordered [concat [lreplace $late $end $end] $early [list [lindex $late $end]]]
+        set ordered [concat [lrange $late 0 end-1] $early [lrange $late end end]]
     }
 
     # last flop: walk back past synchronizer first stages
