@@ -246,3 +246,11 @@ Found in the first runs
      - ``scan_mode`` holds every SRAM enable low.
      - ``make scan-shift`` with the full SRAM model, which fails on an
        unknown enable (seen failing on the netlist before the fix)
+   * - RUN-7
+     - In the top's GDS the two mirrored slices stood one slice width to the
+       west, over the spine: the merge looked for the slice's LEF beside
+       the DEF, and a macro it can't find has no size.
+     - high
+     - The merge reads its LEFs by absolute path and fails on any placed
+       cell without a LEF macro.
+     - Sign-off ``lvs`` of the top (:doc:`../runs/2026-12-21-signoff`)

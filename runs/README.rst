@@ -23,6 +23,22 @@ top-pin-plan                f01c270    GDS, top                top -9.2         
 slice-signoff               d57bae4    sign-off run of the     slack passed      slack passed    slack passed     none            drc passed      as first-route
                                        slice, stopped after
                                        its DRC check
+flat-timing                 669fb9a    flat timing of the top  flat +15.5        0               flat +3.9        none            top 0           as first-route
+                                       with the four slices
+top-fixes                   669fb9a    GDS, top                top +54.9         0               top +3.9         none over the   top 0           unchanged
+                                                                                                                  real capacity
+rebudget                    10f8799    GDS, both levels        slice +18.7,      0               slice +5.8,      none over the   0               unchanged
+                                                               top +42.1                         top +8.9         real capacity
+grid-and-gating             78ed767    GDS, both levels        slice +11.6,      top hold -0.96  slice +8.9,      none over the   0               unchanged
+                                                               top +23.2         ns              top -16.1        real capacity
+rtl-freeze                  bd1bdb8    GDS, both levels, flat  slice +8.7,       0               slice +9.0,      none over the   0               slice 184.41 x 200.34 um,
+                                       timing                  top +32.9,                        top +6.4,        real capacity                   top 521.10 x 408.51 um
+                                                               flat +8.8                         flat +6.4
+eco                         eab8c97    GDS, both levels, flat  slice +8.7,       0               slice +9.0,      none over the   0               unchanged
+                                       timing                  top +33.7,                        top +3.8,        real capacity
+                                                               flat +8.8                         flat +3.8
+signoff                     eab8c97,   sign-off runs, slice    slice +13.7,      0               slice +8.4,      none            slice 0         unchanged
+                            1683937    (OPEN) and top          top +58.1                         top +3.1
 ==========================  =========  ======================  ================  ==============  ===============  ==============  ==============  ============================
 
 Records:
@@ -32,3 +48,8 @@ Records:
 - ``2026-12-21-request-rate.rst``
 - ``2026-12-21-first-route.rst`` (also covers the top pin plan)
 - ``2026-12-21-slice-signoff.rst``
+- ``2026-12-21-flat-timing.rst`` (the flat timing before the rebudget)
+- ``2026-12-21-rebudget.rst`` (top fixes, rebudget, grid and gating, RTL freeze)
+- ``2026-12-21-own-checks.rst``
+- ``2026-12-21-coverage.rst``
+- ``2026-12-21-signoff.rst`` (the sign-off runs at RTL freeze, and the GDS merge)
