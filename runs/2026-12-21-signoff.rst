@@ -84,7 +84,35 @@ Top
 ``signoff run signoff/jujube_src.toml`` on ``1683937`` (started 16:25).
 The checks it had finished when this record was written:
 
-TOPCHECKS
+::
+
+    PASS  lock         2 of 2 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  design       14 of 14 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  power        5 of 5 items passed
+    PASS  crossings    6 of 6 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  grid         7 of 7 items passed
+    FAIL  ir           0 of 2 items passed
+    PASS  drc          3 of 3 items passed
+
+The checks still running when this record was written were equiv, macros,
+routing, rtl, and the timing audit behind clocks, constrained, exceptions
+and sdc, which had run alone on one thread for 35 minutes; levels, goals and
+record follow them. They are not judged here, and the top has no verdict
+yet. Every check that finished passed but ir. The slice's GDS that this run
+read is the one written after the slice's own run, so the levels check may
+well find it differs from the one that run judged (see above).
 
 ======================  ====================================================
 Figure                  Top
@@ -114,3 +142,26 @@ needs more straps as well as one along the notch's edge. This is the next
 work on the top. The mutants check notes that the survivors were not tried
 for equivalence, since the proof's Yosys was killed (exit -9) while the
 machine was short of memory.
+
+Own checks and CI
+-----------------
+
+On the same layouts (``eab8c97``, top as ``1683937``), ``make flat-timing
+scan-shift reset-x check-floorplan gate equiv`` passed: every chain shifts
+at both levels, no control output is unknown after reset in RTL or
+netlists, the floorplan and scan targets hold, every CI gate passes at SS
+and FF in both modes, and both routed netlists are equivalent to the RTL.
+``make ir-sum`` was not run on these runs, since the top's run had not
+written its report. By the printed figures the sum is up to 13.1% against
+3%, which ``signoff/pending`` lists.
+
+A clean clone of ``392410d`` ran ``make -j2 -k flow-checks`` (synthesis to
+GDS at both levels, the gates, the floorplan check, the early sign-off checks
+and equivalence) with an empty HOME in 14 min 45 s, and every item passed.
+Its function checks (bench, coverage and the top's mutants) were not run
+there beside the top's sign-off run, for want of memory; the sign-off runs
+above passed them on the same RTL and bench, but for the slice's mutants,
+which CI does not run.
+
+``runs/signoff.csv`` is written by ``signoff run --record`` and holds the
+slice's figures from its run above. The top's row will follow its run.
