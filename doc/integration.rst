@@ -44,7 +44,8 @@ edge would be a short against it. The scheduler's wires must therefore run
 0.075 um into the block on the pin's own track to reach the pin.
 
 Signals route up to M7. M8 and M9 carry the power mesh, with 1.6 um straps at
-a 43.2 um pitch, and the supply pins are the M9 straps. The static drop
+a 10.8 um pitch on M8 and a 21.6 um pitch on M9, and the supply pins are the
+M9 straps. Over the spine, M7 straps stand every 10.8 um as well. The static drop
 limit is 3% per rail, shared as 1% inside the slice and 2% at the top, and
 the top's share is measured with the mesh fed over all its M9 straps.
 

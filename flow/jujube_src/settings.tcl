@@ -45,9 +45,13 @@ set supply_top M9
 # (they meet the slices' M6 pins), then the M8 and M9 mesh
 set m5_straps {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set m6_straps {-width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513}
-set m7_straps {-width 0.544 -spacing 0.192 -pitch 21.6 -offset 2.0}
-set m8_straps {-width 1.6 -spacing 1.0 -pitch 43.2 -offset 5.0}
-set m9_straps {-width 1.6 -spacing 1.0 -pitch 43.2 -offset 5.0}
+
+# The spine draws about 1 W/mm2. M7 and M8 straps every 10.8 um keep each strap's share of
+# current small. The M7 offset puts a strap pair just inside each spine edge, and the M8
+# offset puts one 2 um above the notch, where a coarser mesh left 40 um of spine without M8.
+set m7_straps {-width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.82}
+set m8_straps {-width 1.6 -spacing 1.0 -pitch 10.8 -offset 8.72}
+set m9_straps {-width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.0}
 
 # placement
 set placement_density 0.68
