@@ -28,10 +28,10 @@ gds = "build/src_slice/src_slice.gds"
 lib = { slow = "build/src_slice/views/src_slice_SS.lib", typical = "build/src_slice/views/src_slice_TT.lib", fast = "build/src_slice/views/src_slice_FF.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+hold = { scan_en = 0, scan_mode = 0, "u_slice*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement, which also rewires the slices' scan inputs that the RTL chains from slice to slice"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement. The stitch also drives each slice's scan inputs from spine flops in place of the RTL's chain from slice to slice, so those pins are held at 0 in the functional comparison, where the slices ignore them with scan_en at 0"
 
 # scan pins in functional mode are timed as clk ports at the mesh budget
 [[timing.port]]
