@@ -1514,6 +1514,52 @@ task automatic test_resets();
   check_registers("after the ring reset");
   scan_clocking();
   check_registers("after scan_clk ran the block");
+  clk_reset_in_ring_reset();
+endtask
+
+// A clk reset while the ring is held in reset. The ring registers hold their
+// reset values throughout, so after the clk reset every CONTROL copy must be
+// back at 0x0001 although each station had it cleared before the ring reset.
+task automatic clk_reset_in_ring_reset();
+  stream_rec placed [$];
+  longint baseline [4];
+  $display("[%0d] resets: clk reset inside a long ring reset", cycle);
+  for (int hop = 0; hop <= 4; hop++)
+    ring_write(hop, 0, 16'h0000);
+  ring_cycles(15);
+  ring_rst_n = 0;
+  ring_cycles(6);
+  #(period_ns * 0.3);
+  rst_n = 0;
+  cycles(20);
+  #(period_ns * 0.1);
+  rst_n = 1;
+  wait_ready(300);
+
+  for (int s = 0; s < 4; s++)
+    baseline[s] = requests_of_slice[s];
+  for (int s = 0; s < 4; s++) begin
+    stream_rec stream;
+    install(random.address(), 2 * s + 1, 6, stream);
+    placed.push_back(stream);
+  end
+  foreach (placed[i])
+    if (placed[i] != null)
+      wait_requested(placed[i].lines[0], 300);
+  for (int s = 0; s < 4; s++)
+    if (requests_of_slice[s] == baseline[s])
+      model.fail($sformatf("slice %0d sent no request after a clk reset inside a ring reset", s));
+  drain(3000);
+  if (ring_rst_n !== 1'b0)
+    model.fail("bench fault: the ring left reset before the checks");
+
+  @(negedge ring_clk);
+  ring_rst_n = 1;
+  ring_cycles(15);
+  ring_expect(HEAD_HOP, HEAD_CONTROL, 16'h0001, 16'h0001, "head CONTROL after the ring reset");
+  for (int s = 0; s < 4; s++)
+    ring_expect(hop_of(s), SLICE_CONTROL, 16'h0001, 16'h0001, $sformatf("slice %0d CONTROL after the ring reset", s));
+  check_registers("after a clk reset inside a ring reset");
 endtask
 
 // With scan_mode set and clk and ring_clk stopped, scan_clk runs the block:
