@@ -580,6 +580,7 @@ task automatic test_pool();
   pool_round("every return poisoned, lines 208 to 215 promoted", 1, promoted, 1, slots);
   pool_round("lines 240 to 247 filled and hit", 0, filled, 0, slots);
   pool_round("every line once more", 0, none, 0, slots);
+  entries_after_reset(slots);
   early_every_entry(slots);
   check_registers("end of the pool run");
 endtask
@@ -647,6 +648,68 @@ task automatic pool_round(string what, bit poisoned, int chosen_lines[$], bit pr
   drain(8000);
   if (poisoned)
     memory.forced_poison.delete();
+endtask
+
+// After the fills every window entry of every slot was last written on lap 0
+// and still holds its index. Following a clk reset, a lookup of the line
+// after the last requested one of a stream must miss in every window
+// position: for position 0 the requests are switched off, for the others
+// the stream ends there. Round p puts a stream of p lines in every slot.
+task automatic entries_after_reset(int slots);
+  $display("[%0d] pool: clk reset, then a lookup past the requested lines in every window position", cycle);
+  drain(4000);
+  clk_reset_pulse();
+  for (int position = 0; position < 16; position++) begin
+    stream_rec round [$];
+    lookup_rec lookups [$];
+    addr_t probes [$];
+    longint at;
+    if (position == 0) begin
+      for (int s = 0; s < 4; s++)
+        ring_write(hop_of(s), SLICE_CONTROL, 16'h0000);
+      ring_cycles(15);
+    end
+
+    for (int i = 0; i < 4 * slots; i++) begin
+      stream_rec stream;
+      addr_t base;
+      int stride;
+      base = random.address();
+      stride = random.stride();
+      if (position > 0)
+        scheduler.hold(line_address(base, stride, position - 1));
+      install(base, stride, position > 0 ? position : 1, stream);
+      if (stream == null)
+        return;
+      round.push_back(stream);
+      probes.push_back(line_address(base, stride, position));
+    end
+    if (position > 0)
+      foreach (round[i])
+        wait_held(round[i].lines[position - 1].addr, 600);
+
+    at = cycle + 2;
+    foreach (probes[i])
+      agent.plan(probes[i], at + i);
+    foreach (probes[i]) begin
+      while (model.last_lookup == null || model.last_lookup.addr != probes[i])
+        @(negedge clk);
+      lookups.push_back(model.last_lookup);
+    end
+    cycles(12);
+    foreach (lookups[i])
+      if (!lookups[i].answered || lookups[i].hit)
+        model.fail($sformatf("after a clk reset, a lookup of %h in window position %0d of stream %0d answered %s, not miss",
+                             probes[i], position, round[i].serial, answer_text(lookups[i])));
+
+    if (position == 0) begin
+      for (int s = 0; s < 4; s++)
+        ring_write(hop_of(s), SLICE_CONTROL, 16'h0001);
+      ring_cycles(15);
+    end
+    scheduler.release_all(cycle);
+    drain(4000);
+  end
 endtask
 
 // Two passes over every slot of every slice. In each, four streams are
@@ -1517,6 +1580,15 @@ task automatic test_resets();
   clk_reset_in_ring_reset();
 endtask
 
+task automatic clk_reset_pulse();
+  #(period_ns * 0.3);
+  rst_n = 0;
+  cycles(20);
+  #(period_ns * 0.1);
+  rst_n = 1;
+  wait_ready(300);
+endtask
+
 // A clk reset while the ring is held in reset. The ring registers hold their
 // reset values throughout, so after the clk reset every CONTROL copy must be
 // back at 0x0001 although each station had it cleared before the ring reset.
@@ -1529,12 +1601,7 @@ task automatic clk_reset_in_ring_reset();
   ring_cycles(15);
   ring_rst_n = 0;
   ring_cycles(6);
-  #(period_ns * 0.3);
-  rst_n = 0;
-  cycles(20);
-  #(period_ns * 0.1);
-  rst_n = 1;
-  wait_ready(300);
+  clk_reset_pulse();
 
   for (int s = 0; s < 4; s++)
     baseline[s] = requests_of_slice[s];
