@@ -1578,6 +1578,74 @@ task automatic test_resets();
   scan_clocking();
   check_registers("after scan_clk ran the block");
   clk_reset_in_ring_reset();
+  stray_before_reset();
+endtask
+
+// A stray return taken just before a clk reset must not act after it, also
+// when its tag names the pool line and generation that a line is given
+// afresh after the reset. A first fill after a reset shows which pool line
+// line 7 of the twentieth stream of each slice gets. The strays name those
+// lines, and the same fill is repeated after a second reset with the returns
+// held. The repeat moves every base by 2^32 lines, which keeps each line's
+// channel, so that a line given its pool line early would leave with the
+// data of the first fill. Credits come back after one cycle to keep the two
+// fills alike.
+task automatic stray_before_reset();
+  localparam int STREAMS = 80;
+  localparam int TARGET = 4 * 19;
+  addr_t bases [$];
+  int strides [$];
+  bit [15:0] first_tags [4];
+  int credit_low;
+  int credit_high;
+  $display("[%0d] resets: a stray return just before a clk reset", cycle);
+  drain(4000);
+  credit_low = scheduler.credit_low;
+  credit_high = scheduler.credit_high;
+  scheduler.credit_low = 1;
+  scheduler.credit_high = 1;
+  for (int i = 0; i < STREAMS; i++) begin
+    bases.push_back(random.address());
+    strides.push_back(random.stride());
+  end
+
+  for (int pass = 0; pass < 2; pass++) begin
+    stream_rec fill [$];
+    clk_reset_pulse();
+    scheduler.hold_every = 1;
+    for (int i = 0; i < STREAMS; i++) begin
+      stream_rec stream;
+      install(pass == 0 ? bases[i] : bases[i] + 46'h1_0000_0000, strides[i], 8, stream);
+      if (stream == null)
+        break;
+      fill.push_back(stream);
+    end
+    wait_quiet_requests(100, 3000);
+    if (fill.size() != STREAMS)
+      break;
+    for (int s = 0; s < 4; s++) begin
+      line_rec line;
+      line = fill[TARGET + s].lines[7];
+      if (line.t_request < 0)
+        model.fail($sformatf("bench fault: %s was not requested in the fill", model.describe(line)));
+      else if (pass == 0)
+        first_tags[s] = line.tag;
+      else if (line.tag != first_tags[s])
+        model.fail($sformatf("bench fault: the repeated fill gave %s tag %h, the first fill %h", model.describe(line),
+                             line.tag, first_tags[s]));
+    end
+    scheduler.release_all(cycle);
+    drain(4000);
+    if (pass == 0) begin
+      for (int s = 0; s < 4; s++)
+        scheduler.inject(s, first_tags[s], memory.data(random.address()), 1'b1, cycle + 2 + s);
+      cycles(12);
+    end
+  end
+
+  scheduler.credit_low = credit_low;
+  scheduler.credit_high = credit_high;
+  check_registers("after a stray return before a clk reset");
 endtask
 
 task automatic clk_reset_pulse();
