@@ -329,7 +329,9 @@ A ring reset alone returns the ring registers to their reset values and loses
 the accesses on the ring. ``ring_out`` carries idle words while it lasts.
 Streams, lookups, returns and releases go on. The ``clk`` copies of the
 ``CONTROL`` registers follow the reset values within about 10 ``ring_clk``
-cycles, so a slice whose ``REQ_ENABLE`` was cleared starts requesting again.
+cycles after the ring reset is released, so a slice whose ``REQ_ENABLE`` was
+cleared stays stopped while the ring reset lasts and starts requesting again
+after it.
 
 The first cycle in which ``ins_ready`` or ``dmd_ready`` is high after a
 ``clk`` reset may carry an install or a lookup. The first ``ring_clk`` cycle

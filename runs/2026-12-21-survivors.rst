@@ -128,7 +128,9 @@ the copy only after the release, because the ring side of the handshake is
 held in reset. A slice whose ``REQ_ENABLE`` was cleared therefore stays
 stopped through a long ring reset. The resets run holds its ring reset for 8
 ``ring_clk`` cycles and counts from the release, and no check was written
-for the other reading. This was found by reading the RTL.
+for the other reading. This was found by reading the RTL, and the Resets
+section of ``doc/interface.rst`` now says that the count starts at the
+release.
 
 Bench time
 ----------
