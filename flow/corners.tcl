@@ -178,8 +178,11 @@ proc balance_block_clocks {clock} {
             set net [$term getNet]
             set driver [lindex [lmap other [$net getITerms] { expr {[$other isOutputSignal] ? $other : [continue]} }] 0]
             set label [string map {/ _} $name]_delay$count
-            set buffer [insert_buffer -load_pins $pin -buffer_cell [[[$driver getInst] getMaster] getName] \
-                -buffer_name $label -net_name $label]
+
+            # A delay stage copies its driver, unless the tree ends in an inverter there.
+            set cell [[[$driver getInst] getMaster] getName]
+            if {![string match BUF* $cell]} { set cell BUFx16f_ASAP7_75t_R }
+            set buffer [insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name $label -net_name $label]
             estimate_parasitics -placement
             set after [block_clock_errors $clock $pin $means]
             set worst_before [tcl::mathfunc::max {*}[lmap error $errors { expr {abs($error)} }]]
