@@ -98,9 +98,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set ordered [concat [lrange $late 0 end-1] $early [lrange $late end end]]
     }
 
-    # last flop: walk back past synchronizer first stages
+    # Last flop: walk back past synchronizer first stages, and past the ring flops that stand
+    # just before the band's last clk flop, so that the chain ends on a clk flop.
     set last [expr {[llength $ordered] - 1}]
-    while {$last > 0 && [feeds_one_flop [lindex $ordered $last]]} { incr last -1 }
+    while {$last > 0 && ([feeds_one_flop [lindex $ordered $last]] \
+            || [dict exists $ring_flops [lindex $ordered $last]])} { incr last -1 }
     set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
 
     set previous [port_net $block scan_in\[$chain\]]

@@ -65,14 +65,6 @@ scheme = "synchroniser"
 from = ["u_ring_head.u_station.control_acknowledge", "u_ring_head.u_station.control_request", "u_ring_head.u_station.status_acknowledge", "u_ring_head.u_station.status_request"]
 reason = "four-phase handshake between ring_clk and clk"
 
-# The walk back past synchronizer first stages at the end of chain 6 stops on a ring_clk flop.
-[[crossing]]
-scheme = "other"
-from = ["u_ring_head.u_station.status_ring"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "scan_out is read only in scan shift, where every flop runs on scan_clk; in functional mode nothing outside reads it"
-
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_head.u_station.status_hold", "u_ring_head.u_station.control_hold"]
