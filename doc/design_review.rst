@@ -254,3 +254,21 @@ Found in the first runs
      - The merge reads its LEFs by absolute path and fails on any placed
        cell without a LEF macro.
      - Sign-off ``lvs`` of the top (:doc:`../runs/2026-12-21-signoff`)
+   * - RUN-8
+     - The top's static drop was 12.5% on VDD and 11.3% on VSS against its
+       2%. Two M8 straps fell in the notch, so 40 um of spine was fed only
+       down the M7 straps, and the rest of the spine still read up to 19 mV.
+     - high
+     - M7 and M8 straps every 10.8 um over the spine, with an M8 pair just
+       north of the notch, and M9 straps every 21.6 um.
+     - Sign-off ``ir`` of the top and ``make ir-sum``
+       (:doc:`../runs/2026-12-21-top-grid`)
+   * - RUN-9
+     - A chain whose band ended on a synchronizer's first stage ended on the
+       ring flop before it, so a ``ring_clk`` flop drove ``scan_out`` and the
+       top's crossings check failed on it. Which ring flop depended on the
+       placement.
+     - low
+     - The walk back from a chain's end passes ring flops as well as first
+       stages.
+     - Sign-off ``crossings`` of the top (:doc:`../runs/2026-12-21-top-grid`)
