@@ -272,3 +272,13 @@ Found in the first runs
      - The walk back from a chain's end passes ring flops as well as first
        stages.
      - Sign-off ``crossings`` of the top (:doc:`../runs/2026-12-21-top-grid`)
+   * - RUN-10
+     - The slice's abstract stopped its M4 and M6 obstructions 0.2 um short
+       of the pins, and the slice's own wires in that strip were not in it.
+       The top's router drew over two of them, and the top's GDS shorted
+       the nets into ``ret_data[118]`` and ``ret_data[121]`` of ``u_slice0``,
+       and those into ``ret_data[43]`` and ``ret_data[54]`` of ``u_slice2``.
+     - high
+     - The abstract carries every slice shape in the strip: a pin net's as
+       more of that pin, any other net's as an obstruction.
+     - Sign-off ``lvs`` of the top (:doc:`../runs/2026-12-21-top-grid`)
