@@ -93,6 +93,26 @@ check pin_sides {
     format "%d pins on the north edge and %d on the notch (%.3f um inside its edge), all within the spine" $north $notch $notch_pin_setback
 }
 
+# A slice pin's place: its shapes on the slice's east edge, placed (R0 or MY). The abstract
+# also gives a pin the slice's own wires of its net inside the edge, which are not where
+# the pin stands. Returns {x of the placed edge, lowest y}.
+proc slice_pin_place {inst term} {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MY}} { error "[$inst getName] is placed $orient, not R0 or MY" }
+    set lowest {}
+    foreach mpin [[$term getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+            if {[$shape xMax] != [$master getWidth]} continue
+            if {$lowest eq "" || [$shape yMin] < $lowest} { set lowest [$shape yMin] }
+        }
+    }
+    if {$lowest eq ""} { error "[$inst getName]/[[$term getMTerm] getName] has no shape on the slice's east edge" }
+    set x [expr {$orient eq "R0" ? [$box xMax] : [$box xMin]}]
+    list [um $x] [um [expr {[$box yMin] + $lowest}]]
+}
+
 # the south slices' pins start at least 4 um above the notch
 check slice_pins {
     set lowest {}
@@ -101,15 +121,14 @@ check slice_pins {
         set east [expr {[um [$box xMin]] > [um [$die dx]] / 2}]
         foreach term [$inst getITerms] {
             if {![$term isInputSignal] && ![$term isOutputSignal]} continue
-            set pin [$term getBBox]
-            set x [expr {$east ? [um [$pin xMin]] : [um [$pin xMax]]}]
+            lassign [slice_pin_place $inst $term] x y
             if {abs($x - ($east ? $spine_east : $spine_west)) > 0.1} {
                 error "[$inst getName]/[[$term getMTerm] getName] does not face the spine"
             }
-            if {[um [$box yMin]] < $notch_top && [um [$pin yMin]] < $notch_top + 4.0} {
-                error "[$inst getName]/[[$term getMTerm] getName] at y [um [$pin yMin]], within 4 um of the notch at $notch_top"
+            if {[um [$box yMin]] < $notch_top && $y < $notch_top + 4.0} {
+                error "[$inst getName]/[[$term getMTerm] getName] at y $y, within 4 um of the notch at $notch_top"
             }
-            if {$lowest eq "" || [um [$pin yMin]] < $lowest} { set lowest [um [$pin yMin]] }
+            if {$lowest eq "" || $y < $lowest} { set lowest $y }
         }
     }
     format "every slice pin faces the spine; the lowest stands %.2f um above the notch" [expr {$lowest - $notch_top}]
