@@ -4,11 +4,15 @@ The top's power grid, the last chain fix and the sign-off runs after them
 The sign-off run of the top at RTL freeze (``runs/2026-12-21-signoff.rst``)
 failed its static IR drop, stopped its equivalence checks on a setting, and
 had not finished when it was recorded. This record covers the fixes that
-followed and the slice's whole sign-off run made after them.
+followed and the whole sign-off runs of both levels made after them.
 
 .. image:: images/jujube_src_grid.png
    :width: 480
    :alt: the routed top of a0483ef with the denser mesh over the spine
+
+.. image:: images/jujube_src_signoff.png
+   :width: 480
+   :alt: the routed top of 6eac7f8, the layout of the top's last sign-off run
 
 Power grid over the spine
 -------------------------
@@ -127,3 +131,139 @@ stamps that had been copied without their times, rebuilt the slice's stages
 from synthesis, and it was stopped in the finishing stage. Its netlist, DEF, SPEF and synthesized
 netlist came out byte for byte the same as the files that this run read,
 and the GDS was not written again.
+
+Shorts at the slice pins
+------------------------
+
+The checkout was laid anew before the top's run on ``9070423`` had ended, so
+both levels were built again from the committed files. The slice came out byte
+for byte the same as the one that its run above judged (netlist, DEF, GDS and
+synthesized netlist), so that run stands for it. The top's whole run on that
+layout (``-j 8``, ``--record``) passed every check it reached up to ``lvs``,
+which failed::
+
+    FAIL  lvs          6 of 7 items passed, 5195 s
+            fail shorts: 2 shorts: _17943_ to net32429, net5254 to net5259
+
+All four nets drive slice pins: ``ret_data[118]`` and ``ret_data[121]`` of
+``u_slice0``, and ``ret_data[43]`` and ``ret_data[54]`` of ``u_slice2``. The
+slice's abstract blocks M4 and M6, its two pin layers, only up to 0.2 um
+short of the pins, so that the top's router can reach them, and nothing of the
+slice's own wiring in that strip was in it. Inside the slice, the M6 wire of
+``ret_data[118]`` runs on to x 184.348 um at y 69.776 um, and the top's M6
+access wire to ``ret_data[121]`` of ``u_slice0``, at the same height, was
+drawn over it. The run was stopped in its DRC check.
+
+The views step now reads every wire and via of the routed slice on the pin
+layers past the obstructions' edge, and writes each into the abstract: 4,161
+shapes of pin nets as more of their pins, and 180 of other nets as
+obstructions (``6eac7f8``). Only the abstract changed at the slice. The top,
+built again with it, routed with no router markers, and the flow's final
+report reads setup +32.2 ps and hold +2.4 ps, against +57.3 ps and +9.2 ps
+before. The slice's timing views were written again by the same step, one
+corner a session, and the FF view's clock-to-output is the FF corner's (its
+first arc rises in 155.5 ps, against 267.1 ps in the SS view).
+
+A trial of CI's flow half (``make -j2 -k flow-checks`` in a fresh clone of
+``6eac7f8``, 24 minutes) then failed the floorplan check of the top::
+
+    FAIL slice_pins: u_slice2/ret_data[106] at y 50.688, within 4 um of the notch at 51.06375
+
+The check took the lowest of all of a pin's shapes for the pin, and the
+abstract now gives ``ret_data[106]`` a wire of its net 4.4 um below the pin.
+It now reads only a pin's shapes on the slice's east edge (``bde19ae``), and
+passes (the lowest pin stands 5.14 um above the notch). The new case
+``tests/cases/floorplan/slice_pin_notch.tcl`` adds a shape to
+``ret_data[0]`` 1 um above the slice's south edge: on the east edge the
+check fails (``u_slice2/ret_data[0] at y 2.152``), 1 um inside it the check
+passes. Everything else in that trial passed: the gate (8 of 8), the early
+sign-off checks of both levels, and the equivalence of both routed netlists
+to the RTL.
+
+Top sign-off
+------------
+
+The top's whole run on ``6eac7f8`` (``-j 8``, ``--record``, alone on the
+machine but for the slice's ``ir`` check below and, in its last hour, the
+CI trial and the own checks) gave, in the order of finishing::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 96 s
+    PASS  structure    6 of 6 items passed, 105 s
+    PASS  design       14 of 14 items passed, 116 s
+    PASS  equiv        6 of 6 items passed, 277 s
+    PASS  bench        16 of 16 items passed, 320 s
+    PASS  rtl          6 of 6 items passed, 340 s
+    PASS  crossings    5 of 5 items passed, 380 s
+    PASS  coverage     3 of 3 items passed, 391 s
+    PASS  gatesim      22 of 22 items passed, 1156 s
+    PASS  mutants      2 of 2 items passed, 2169 s
+    PASS  lvs          7 of 7 items passed, 3894 s
+    PASS  parasitics   3 of 3 items passed, 4589 s
+    PASS  electrical   13 of 13 items passed, 4589 s
+    PASS  slack        42 of 42 items passed, 4592 s
+    PASS  corners      11 of 11 items passed, 4592 s
+    PASS  drc          3 of 3 items passed, 8865 s
+    PASS  placement    4 of 4 items passed, 9416 s
+    PASS  power        5 of 5 items passed, 9766 s
+
+When this record was written, 3 hours into the run, it had not finished
+macros, grid, routing, ir, clocks, sdc, constrained, exceptions, levels,
+goals, faults and record. The timing audit behind clocks, constrained,
+exceptions and sdc had run alone on one thread for 85 minutes in the func
+mode and was still running in the shift mode, and the checks left were
+waiting on it. The top therefore has no verdict from this run, and its
+``--record`` figures are not in ``runs/signoff.csv``. A run of the top's
+``ir`` check alone on this layout (``--only ir``, its own folder) was
+started beside it; its result is below if it ended before this was
+committed.
+
+==========================  ===========================================
+Figure                      Top
+==========================  ===========================================
+setup slack (func, SS)      +26.7 ps (shift, SS: +9.79 ns)
+hold slack                  +0.6 ps at FF (func and shift), +25.5 ps
+                            at SS; the worst path is in the spine,
+                            ``u_ret_xbar.channel_data[1850]`` to
+                            ``u_ret_xbar.g_slice[3].tag_reg[4]``
+mutants                     28 of 30 (20 caught, 8 hung), control 20 of
+                            20 (15 caught, 5 hung)
+==========================  ===========================================
+
+The two survivors are the top's ``10`` and ``17``, the same as before, with
+the reasons in ``runs/2026-12-21-survivors.rst``. The mutants check noted
+that its proof that they differ was not tried: Yosys was killed (exit -9)
+in it, and the design is too large for the search for differences that no
+output uses. Hold at FF is thin: the flow's final report gave +2.4 ps for
+the same layout.
+
+The own checks on these layouts (``bde19ae``, the same layouts) passed:
+``make scan-shift`` (all 8 chains of both levels, 7,724 to 7,729 flops at
+the top, with the resets released and asserted), ``make reset-x`` (RTL and
+netlists), ``make check-floorplan`` and ``make flat-timing``::
+
+    mode   corner      WNS       TNS    hold  hold TNS unconstrained  seconds
+    func   SS          8.8       0.0    26.4       0.0             0       35
+    func   FF        217.2       0.0     2.4       0.0             0       32
+    shift  SS       5537.3       0.0    26.4       0.0             0       29
+    shift  FF       5737.0       0.0     2.4       0.0             0       27
+
+The mean clock arrival at the slice port registers, less that at the spine
+registers that they talk to, is -1.8, -4.7, -5.7 and +13.4 ps at SS for
+``u_slice0`` to ``u_slice3``, within the 30 ps of the target.
+
+``make ir-sum`` was not run: it needs the top's ``ir`` result on this
+layout. The slice's ``ir`` check was run again alone on its layout
+(``--only ir``, 37 minutes), so that the sum has the slice's half in the
+build folder: 0.66057% (4.62 mV) on VDD and 0.61686% (4.32 mV) on VSS, the
+same as in its whole run. With the top's 1.43% on the grid's first layout,
+the sum would be 2.09%, against 3%.
+
+The CI trial's function half (``make signoff-function`` in the same fresh
+clone, 19 minutes) passed: design, bench and coverage at both levels, and
+mutants at the top. Its two proofs that the top's survivors differ both
+ended with exit -9: the first with no hand in it, and the second when it was
+stopped by hand (kill -9), having grown to 24 GB beside the top's whole run
+(14.5 GB), to keep that run alive. The mutants check noted that neither was
+tried, and passed, as the whole run's own mutants check had after its Yosys
+proof ended with exit -9.

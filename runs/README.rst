@@ -39,6 +39,12 @@ eco                         eab8c97    GDS, both levels, flat  slice +8.7,      
                                                                flat +8.8                         flat +3.8
 signoff                     eab8c97,   sign-off runs, slice    slice +13.7,      0               slice +8.4,      none            slice 0         unchanged
                             1683937    (OPEN) and top          top +58.1                         top +3.1
+survivors                   64e3c7b    bench checks for the    none              none            none             none            none            none
+                                       surviving mutants
+top-grid                    9070423,   GDS, both levels;       slice +13.7,      0               slice +8.4,      none over the   0               unchanged
+                            6eac7f8    sign-off runs, slice    top +26.7,                        top +0.6,        real capacity
+                                       (PASS) and top          flat +8.8                         flat +2.4
+                                       (unfinished)
 ==========================  =========  ======================  ================  ==============  ===============  ==============  ==============  ============================
 
 Records:
@@ -53,3 +59,6 @@ Records:
 - ``2026-12-21-own-checks.rst``
 - ``2026-12-21-coverage.rst``
 - ``2026-12-21-signoff.rst`` (the sign-off runs at RTL freeze, and the GDS merge)
+- ``2026-12-21-survivors.rst`` (the surviving mutants and the checks that catch them)
+- ``2026-12-21-top-grid.rst`` (the top's grid, the chain end, the slice's abstract, and
+  the sign-off runs after them)
