@@ -207,16 +207,15 @@ CI trial and the own checks) gave, in the order of finishing::
     PASS  placement    4 of 4 items passed, 9416 s
     PASS  power        5 of 5 items passed, 9766 s
 
-When this record was written, 3 hours into the run, it had not finished
-macros, grid, routing, ir, clocks, sdc, constrained, exceptions, levels,
-goals, faults and record. The timing audit behind clocks, constrained,
-exceptions and sdc had run alone on one thread for 85 minutes in the func
-mode and was still running in the shift mode, and the checks left were
-waiting on it. The top therefore has no verdict from this run, and its
-``--record`` figures are not in ``runs/signoff.csv``. A run of the top's
-``ir`` check alone on this layout (``--only ir``, its own folder) was
-started beside it; its result is below if it ended before this was
-committed.
+When this record was written, 3 hours 20 minutes into the run, it had not
+finished macros, grid, routing, ir, clocks, sdc, constrained, exceptions,
+levels, goals, faults and record. The timing audit behind clocks,
+constrained, exceptions and sdc had run alone on one thread for 85 minutes in
+the func mode, and for 36 minutes in the shift mode, where it was still
+running; the checks left were waiting on it. The top therefore has no
+verdict from this run, and its ``--record`` figures are not in
+``runs/signoff.csv``. A run of the top's ``ir`` check alone on this layout
+(``--only ir``, its own folder, from 02:29) had not ended either.
 
 ==========================  ===========================================
 Figure                      Top
