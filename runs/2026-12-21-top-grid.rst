@@ -215,7 +215,11 @@ the func mode, and for 36 minutes in the shift mode, where it was still
 running; the checks left were waiting on it. The top therefore has no
 verdict from this run, and its ``--record`` figures are not in
 ``runs/signoff.csv``. A run of the top's ``ir`` check alone on this layout
-(``--only ir``, its own folder, from 02:29) had not ended either.
+(``--only ir``, its own folder, from 02:29, 33 minutes) passed::
+
+    PASS  ir           2 of 2 items passed, 1986 s
+    drop/VDD: 1.3147 % (at most 2), 9.2 mV at clkbuf_leaf_58__16626_ (246.726, 62.37)
+    drop/VSS: 1.3929 % (at most 2), 9.75 mV at clkbuf_leaf_58__16626_ (246.726, 62.1)
 
 ==========================  ===========================================
 Figure                      Top
@@ -251,12 +255,14 @@ The mean clock arrival at the slice port registers, less that at the spine
 registers that they talk to, is -1.8, -4.7, -5.7 and +13.4 ps at SS for
 ``u_slice0`` to ``u_slice3``, within the 30 ps of the target.
 
-``make ir-sum`` was not run: it needs the top's ``ir`` result on this
-layout. The slice's ``ir`` check was run again alone on its layout
-(``--only ir``, 37 minutes), so that the sum has the slice's half in the
-build folder: 0.66057% (4.62 mV) on VDD and 0.61686% (4.32 mV) on VSS, the
-same as in its whole run. With the top's 1.43% on the grid's first layout,
-the sum would be 2.09%, against 3%.
+The slice's ``ir`` check was run again alone on its layout (``--only ir``,
+37 minutes), so that the sum has the slice's half in the build folder:
+0.66057% (4.62 mV) on VDD and 0.61686% (4.32 mV) on VSS, the same as in its
+whole run. ``make ir-sum IR_TOP_RUN=build/signoff/jujube_src_ir`` on the two
+``ir`` runs then passed::
+
+    PASS VDD: 0.661% in the slice (at hold15406) + 0.370% (the top's drop at the slices' supply pins) = 1.031%, at most 3%
+    PASS VSS: 0.617% in the slice (at hold16716) + 0.442% (the top's drop at the slices' supply pins) = 1.059%, at most 3%
 
 The CI trial's function half (``make signoff-function`` in the same fresh
 clone, 19 minutes) passed: design, bench and coverage at both levels, and
