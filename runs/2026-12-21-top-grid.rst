@@ -36,17 +36,17 @@ on that layout gave::
 Worst drop in the spine (x 185.5 to 335.6 um) by 50 um bands from the notch
 northwards, in mV:
 
-=============  =========  =========  =========  =========
-Band (y, um)   VDD before VDD after  VSS before VSS after
-=============  =========  =========  =========  =========
-51 to 101      87.4       9.1        78.8       10.0
-101 to 151     29.3       6.2        27.3       6.6
-151 to 201     8.3        4.5        7.0        4.4
-201 to 251     9.5        4.0        9.1        4.1
-251 to 301     18.9       7.6        18.4       8.0
-301 to 351     17.2       6.9        15.9       7.3
-351 to 408     15.0       5.6        15.7       6.5
-=============  =========  =========  =========  =========
+=============  ==========  ==========  ==========  ==========
+Band (y, um)   VDD before  VDD after   VSS before  VSS after
+=============  ==========  ==========  ==========  ==========
+51 to 101      87.4        9.1         78.8        10.0
+101 to 151     29.3        6.2         27.3        6.6
+151 to 201     8.3         4.5         7.0         4.4
+201 to 251     9.5         4.0         9.1         4.1
+251 to 301     18.9        7.6         18.4        8.0
+301 to 351     17.2        6.9         15.9        7.3
+351 to 408     15.0        5.6         15.7        6.5
+=============  ==========  ==========  ==========  ==========
 
 The worst point is still just north of the notch, at a clock buffer of the
 ``clk`` tree. With the slice's 0.66% the two levels add up to at most 2.09%
