@@ -282,3 +282,12 @@ Found in the first runs
      - The abstract carries every slice shape in the strip: a pin net's as
        more of that pin, any other net's as an obstruction.
      - Sign-off ``lvs`` of the top (:doc:`../runs/2026-12-21-top-grid`)
+   * - RUN-11
+     - A sign-off run of some checks (``--only ir``) of the slice was made
+       without a folder of its own and emptied the slice's whole run. The
+       top's whole run then failed ``levels`` (no whole run of the slice on
+       that GDS) and ``goals`` (no ``all_levels_cells``).
+     - medium
+     - Every ``--only`` run takes its own ``--out``; the slice's whole run
+       is made again, and the top's run follows it in the same build folder.
+     - Sign-off ``levels`` of the top (:doc:`../runs/2026-12-22-top-signoff`)

@@ -45,6 +45,9 @@ top-grid                    9070423,   GDS, both levels;       slice +13.7,     
                             6eac7f8    sign-off runs, slice    top +26.7,                        top +0.6,        real capacity
                                        (PASS) and top          flat +8.8                         flat +2.4
                                        (unfinished)
+top-signoff                 6eac7f8    whole sign-off run of   top +26.7         0               top +0.6         none            0               unchanged
+                                       the top (FAIL: levels,
+                                       goals)
 ==========================  =========  ======================  ================  ==============  ===============  ==============  ==============  ============================
 
 Records:
@@ -62,3 +65,4 @@ Records:
 - ``2026-12-21-survivors.rst`` (the surviving mutants and the checks that catch them)
 - ``2026-12-21-top-grid.rst`` (the top's grid, the chain end, the slice's abstract, and
   the sign-off runs after them)
+- ``2026-12-22-top-signoff.rst`` (the top's whole sign-off run to its verdict)
