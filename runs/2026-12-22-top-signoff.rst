@@ -83,9 +83,16 @@ check measures, and stopped on that item with an error. Its other failure
 is the listed miss ``bench_returns_per_cycle`` (3.967 against 4), which is
 in ``signoff/pending``.
 
-Neither is a fault of the layout. The slice's whole run was made again into
-its own folder (below), and the top's levels and goals checks were then run
-against it.
+Neither is a fault of the layout. The slice's whole run was then made again
+into its own folder on the same layout (``signoff run signoff/src_slice.toml
+-j 8 --record``, from 08:21 to 09:43, 82 minutes, of which the timing audit
+took most)::
+
+    SIGNOFF PASS src_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The top's levels and goals checks were not run against it in this session:
+a whole run of the top after it, in the same build folder, is the next step
+(about four hours).
 
 Figures
 -------
