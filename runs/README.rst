@@ -48,6 +48,11 @@ top-grid                    9070423,   GDS, both levels;       slice +13.7,     
 top-signoff                 6eac7f8    whole sign-off run of   top +26.7         0               top +0.6         none            0               unchanged
                                        the top (FAIL: levels,
                                        goals)
+rebuild                     25cc993    GDS, both levels,       slice +13.7       0               slice +8.4       none            slice 0         unchanged
+                                       rebuilt the same; whole
+                                       sign-off run of the
+                                       slice (FAIL: rtl, out
+                                       of memory)
 ==========================  =========  ======================  ================  ==============  ===============  ==============  ==============  ============================
 
 Records:
@@ -66,3 +71,4 @@ Records:
 - ``2026-12-21-top-grid.rst`` (the top's grid, the chain end, the slice's abstract, and
   the sign-off runs after them)
 - ``2026-12-22-top-signoff.rst`` (the top's whole sign-off run to its verdict)
+- ``2026-12-22-rebuild.rst`` (both levels rebuilt on a new machine, and the slice's run again)
