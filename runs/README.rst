@@ -49,10 +49,15 @@ top-signoff                 6eac7f8    whole sign-off run of   top +26.7        
                                        the top (FAIL: levels,
                                        goals)
 rebuild                     25cc993    GDS, both levels,       slice +13.7       0               slice +8.4       none            slice 0         unchanged
-                                       rebuilt the same; whole
-                                       sign-off run of the
-                                       slice (FAIL: rtl, out
-                                       of memory)
+                                       rebuilt the same;
+                                       whole sign-off run of
+                                       the slice (FAIL: rtl,
+                                       out of memory)
+pair-signoff                be28d48    GDS, both levels,       slice +13.7       0               slice +8.4       none            slice 0         unchanged
+                                       rebuilt the same;
+                                       whole sign-off run of
+                                       the slice (PASS), then
+                                       of the top (started)
 ==========================  =========  ======================  ================  ==============  ===============  ==============  ==============  ============================
 
 Records:
@@ -72,3 +77,4 @@ Records:
   the sign-off runs after them)
 - ``2026-12-22-top-signoff.rst`` (the top's whole sign-off run to its verdict)
 - ``2026-12-22-rebuild.rst`` (both levels rebuilt on a new machine, and the slice's run again)
+- ``2026-12-22-pair-signoff.rst`` (the slice's whole run with swap: PASS; then the top's)
