@@ -102,6 +102,12 @@ The top's whole run
 -------------------
 
 ``signoff run signoff/jujube_src.toml -j 8 --record`` was started alone at
-20:02, right after the slice's run, in the same build folder. The last
-whole run of the top took about four hours; its result is added here when
-it ends.
+20:02, right after the slice's run, in the same build folder. By 20:40 it
+had passed lock, size, structure, design, equiv, bench, rtl, coverage,
+crossings, gatesim, placement, mutants, parasitics, electrical, slack,
+corners and power (power at 2,073 s). At about 20:45 the machine was shut
+down, which stopped the run; its log and report were lost with the machine,
+and it has no verdict. The checks that remained (drc, the timing audit
+behind exceptions, clocks, constrained and sdc, ir, macros, routing, levels
+and goals) were not run on this machine. The next whole run of both levels
+is in ``runs/2026-12-22-whole-pair.rst``.

@@ -57,7 +57,8 @@ pair-signoff                be28d48    GDS, both levels,       slice +13.7      
                                        rebuilt the same;
                                        whole sign-off run of
                                        the slice (PASS), then
-                                       of the top (started)
+                                       of the top (stopped
+                                       with the machine)
 ==========================  =========  ======================  ================  ==============  ===============  ==============  ==============  ============================
 
 Records:
@@ -77,4 +78,5 @@ Records:
   the sign-off runs after them)
 - ``2026-12-22-top-signoff.rst`` (the top's whole sign-off run to its verdict)
 - ``2026-12-22-rebuild.rst`` (both levels rebuilt on a new machine, and the slice's run again)
-- ``2026-12-22-pair-signoff.rst`` (the slice's whole run with swap: PASS; then the top's)
+- ``2026-12-22-pair-signoff.rst`` (the slice's whole run with swap: PASS; the top's, stopped)
+- ``2026-12-22-whole-pair.rst`` (both levels rebuilt again, and the whole runs of both)
