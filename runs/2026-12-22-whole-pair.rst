@@ -34,10 +34,69 @@ script), so the fast view does not carry the slow corner's delays.
 The slice's whole run
 ---------------------
 
+.. image:: images/src_slice_signoff.png
+   :width: 320
+   :alt: the routed slice, the layout that the slice's run judged
+
 ``signoff run signoff/src_slice.toml -j 8 --record``, alone on the machine,
-on ``6ca63c2``, started at 21:19. Its result is added here when it ends.
+on ``6ca63c2``, from 21:19 to 22:13 (54 minutes)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 40 s
+    PASS  placement    4 of 4 items passed, 49 s
+    PASS  structure    6 of 6 items passed, 60 s
+    PASS  grid         7 of 7 items passed, 74 s
+    PASS  design       14 of 14 items passed, 92 s
+    PASS  crossings    5 of 5 items passed, 128 s
+    PASS  equiv        6 of 6 items passed, 336 s
+    PASS  lvs          7 of 7 items passed, 690 s
+    PASS  macros       7 of 7 items passed, 1018 s
+    PASS  bench        15 of 15 items passed, 1070 s
+    PASS  electrical   13 of 13 items passed, 1230 s
+    PASS  parasitics   3 of 3 items passed, 1232 s
+    PASS  slack        42 of 42 items passed, 1234 s
+    PASS  corners      11 of 11 items passed, 1238 s
+    PASS  coverage     3 of 3 items passed, 1316 s
+    PASS  power        4 of 4 items passed, 1433 s
+    PASS  gatesim      22 of 22 items passed, 1456 s
+    PASS  drc          3 of 3 items passed, 1649 s
+    PASS  rtl          7 of 7 items passed, 1756 s
+    PASS  mutants      2 of 2 items passed, 1871 s
+    PASS  clocks       13 of 13 items passed, 2877 s
+    PASS  exceptions   3 of 3 items passed, 2877 s
+    PASS  constrained  19 of 19 items passed, 2877 s
+    PASS  sdc          21 of 21 items passed, 2878 s
+    PASS  ir           2 of 2 items passed, 2986 s
+    PASS  routing      6 of 6 items passed, 3158 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS src_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its report, ``build/signoff/src_slice/report.json``, gives the figures of
+``runs/2026-12-22-pair-signoff.rst`` to the digit: setup slack +13.7 ps at
+SS (func), +208.6 ps at TT, +261.7 ps at FF; hold +8.4 ps at FF (func),
++9.1 ps at FF (shift); 54,705 timed endpoints, 12 exceptions over 226
+endpoints; 68,466 synthesized cells, 11,951 registers; 66.4% utilization;
+0.92 m of wire, 1,013,441 vias, no router markers; 0 judged DRC markers
+(64,205 in rules that stock blocks break too, 80 of 399 windows read);
+89.4 mW on the workload at TT; static IR drop 0.66% (4.6 mV); clock latency
+336 ps, skew 251 ps, port skew 229 ps at SS; coverage 100% of lines and
+branches; mutants 29 of 30 (96.7%; survivor 13, as in
+``runs/2026-12-21-survivors.rst``), control 20 of 20. The rtl check notes
+that 4 of its 38,617 compare points rest on 20,000 random cycles, not on a
+proof. ``--record`` left ``runs/signoff.csv`` as it was.
+
+Memory, sampled every 20 seconds: up to 17 GB stood in swap, and the run's
+own process reached 31.9 GB resident; no process was killed.
 
 The top's whole run
 -------------------
 
-To follow the slice's run, alone on the machine.
+``signoff run signoff/jujube_src.toml -j 8 --record`` was started alone at
+22:13, right after the slice's run, in the same build folder. Its result is
+added here when it ends.

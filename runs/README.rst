@@ -59,6 +59,11 @@ pair-signoff                be28d48    GDS, both levels,       slice +13.7      
                                        the slice (PASS), then
                                        of the top (stopped
                                        with the machine)
+whole-pair                  6ca63c2    GDS, both levels,       slice +13.7       0               slice +8.4       none            slice 0         unchanged
+                                       rebuilt the same;
+                                       whole sign-off run of
+                                       the slice (PASS), then
+                                       of the top (running)
 ==========================  =========  ======================  ================  ==============  ===============  ==============  ==============  ============================
 
 Records:
