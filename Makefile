@@ -293,10 +293,26 @@ IR_TOP_RUN ?= build/signoff/jujube_src
 ir-sum:
 	python3 scripts/ir_sum.py --slice $(IR_SLICE_RUN) --top $(IR_TOP_RUN)
 
+# The top's static drop with the slices' power in the layout tool's solver, which spreads each
+# slice's current over its supply pins, where the sign-off's solver draws it at each pin's
+# middle; then the sum of the two levels with the top's drop at the slices from it.
+# POWER_SCALE=2 is the bad input that it is seen to fail on.
+IR_SPREAD := $(CHECKS)/ir_spread
+POWER_SCALE ?= 1
+.PHONY: ir-spread ir-sum-spread
+ir-spread:
+	@mkdir -p $(IR_SPREAD)
+	OUT=$(IR_SPREAD) TOP_RUN=$(IR_TOP_RUN) SLICE_RUN=$(IR_SLICE_RUN) POWER_SCALE=$(POWER_SCALE) \
+		$(LAYOUT) -log $(IR_SPREAD)/ir_spread.log scripts/ir_spread.tcl > /dev/null; status=$$?; \
+		grep -E '^ir_spread' $(IR_SPREAD)/ir_spread.log; exit $$status
+
+ir-sum-spread: ir-spread
+	python3 scripts/ir_sum.py --slice $(IR_SLICE_RUN) --top $(IR_TOP_RUN) --top-voltages $(IR_SPREAD)
+
 # Sign-off: every level from its GDS, the slice before the top, one whole run at a time, then
 # the project's own checks. Only SIGNOFF PASS at every level and passing checks sign it off.
 .PHONY: signoff own-checks
-own-checks: check-floorplan gate flat-timing scan-shift reset-x ir-sum
+own-checks: check-floorplan gate flat-timing scan-shift reset-x ir-sum ir-sum-spread
 
 signoff: gds views
 	@status=0; for level in $(LEVELS); do \

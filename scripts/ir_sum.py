@@ -53,13 +53,19 @@ def worst_drops(folder):
     return drops
 
 
-def drop_at_blocks(folder, net, worst, pattern):
-    """The top's worst drop at the blocks' supply pins, from the solver's voltage file, or None."""
-    path = Path(folder) / "ir" / f"{net}.voltage.csv"
+def drop_at_blocks(folder, net, worst, pattern, voltages=None):
+    """The top's worst drop at the blocks' supply pins, from the solver's voltage file, or None.
+
+    With voltages, the file comes from that folder (make ir-spread), and must be there."""
+    path = Path(voltages) / f"{net}.voltage.csv" if voltages else Path(folder) / "ir" / f"{net}.voltage.csv"
     if not path.exists():
+        if voltages:
+            raise Missing(f"{path} does not exist")
         return None
     percent, millivolts, _ = worst
-    supply = millivolts / percent * 100 / 1e3 if percent > 0 else None
+    # The item gives the drop in mV to one decimal, so the supply that it implies is off by up
+    # to a few mV; supplies come in steps of 10 mV (0.63, 0.7 and 0.77 V).
+    supply = round(millivolts / percent * 100 / 1e3, 2) if percent > 0 else None
     with open(path) as stream:
         rows = [row for row in csv.DictReader(stream)
                 if fnmatch.fnmatch(row.get("Instance", "").replace("\\", ""), pattern)]
@@ -77,6 +83,8 @@ def main():
     parser.add_argument("--slice-limits", default="signoff/src_slice.limits.toml")
     parser.add_argument("--top-limits", default="signoff/jujube_src.limits.toml")
     parser.add_argument("--slice-instances", default="u_slice*")
+    parser.add_argument("--top-voltages", help="a folder with the top's NET.voltage.csv from make ir-spread, read "
+                        "for the drop at the slices' pins in place of the top run's own")
     arguments = parser.parse_args()
 
     # every missing input is named, not only the first
@@ -102,11 +110,18 @@ def main():
             failures += 1
             continue
         inside = slice_drops[net][0]
-        at_pins = drop_at_blocks(arguments.top, net, top_drops[net], arguments.slice_instances)
+        try:
+            at_pins = drop_at_blocks(arguments.top, net, top_drops[net], arguments.slice_instances,
+                                     arguments.top_voltages)
+        except Missing as error:
+            print(f"FAIL {net}: {error}")
+            failures += 1
+            continue
         if at_pins is None:
             outside, where = top_drops[net][0], f"the top's worst drop, at {top_drops[net][2]}, since its run gives no voltage at the slices' pins"
         else:
-            outside, where = at_pins, "the top's drop at the slices' supply pins"
+            outside, where = at_pins, "the top's drop at the slices' supply pins" + (
+                f", from {arguments.top_voltages}" if arguments.top_voltages else "")
         total = inside + outside
         verdict = "PASS" if total <= bar else "FAIL"
         failures += verdict == "FAIL"
