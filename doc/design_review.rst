@@ -291,3 +291,18 @@ Found in the first runs
      - Every ``--only`` run takes its own ``--out``; the slice's whole run
        is made again, and the top's run follows it in the same build folder.
      - Sign-off ``levels`` of the top (:doc:`../runs/2026-12-22-top-signoff`)
+   * - RUN-12
+     - The top's first whole run to count the slices' power (422.9 mW, of
+       which 357.6 mW in the slices) failed ``ir`` at 3.47% on VDD and 4.16%
+       on VSS against 2%, at slice 1. The check's solver draws each slice's
+       power at the middle of each of its M6 supply pins, about 7 mA a
+       point through the two nearest vias. Earlier runs of the top had
+       counted the slices at 0 mW, so their 1.31% and the 1.06% summed
+       over the levels left the slices' current out.
+     - medium
+     - Listed as a 'tool:' row; ``make ir-spread`` stands in: the layout
+       tool's solver, which spreads each slice's current along its pins,
+       gives 1.31% and 1.44%, and 1.37% and 1.29% summed with the slice.
+       No grid change was made.
+     - Sign-off ``ir`` of the top, ``make ir-spread`` and
+       ``make ir-sum-spread`` (:doc:`../runs/2026-12-22-whole-pair`)

@@ -59,11 +59,12 @@ pair-signoff                be28d48    GDS, both levels,       slice +13.7      
                                        the slice (PASS), then
                                        of the top (stopped
                                        with the machine)
-whole-pair                  6ca63c2    GDS, both levels,       slice +13.7       0               slice +8.4       none            slice 0         unchanged
-                                       rebuilt the same;
-                                       whole sign-off run of
-                                       the slice (PASS), then
-                                       of the top (running)
+whole-pair                  6ca63c2,   GDS, both levels,       slice +13.7,      0               slice +8.4,      none            0               unchanged
+                            ca2628f    rebuilt the same;       top +26.7                         top +0.6
+                                       whole sign-off runs of
+                                       the slice (PASS) and
+                                       the top (FAIL: ir, a
+                                       tool item; goals open)
 ==========================  =========  ======================  ================  ==============  ===============  ==============  ==============  ============================
 
 Records:
@@ -84,4 +85,5 @@ Records:
 - ``2026-12-22-top-signoff.rst`` (the top's whole sign-off run to its verdict)
 - ``2026-12-22-rebuild.rst`` (both levels rebuilt on a new machine, and the slice's run again)
 - ``2026-12-22-pair-signoff.rst`` (the slice's whole run with swap: PASS; the top's, stopped)
-- ``2026-12-22-whole-pair.rst`` (both levels rebuilt again, and the whole runs of both)
+- ``2026-12-22-whole-pair.rst`` (both levels rebuilt again, the whole runs of both, and the
+  top's IR drop with the slices' power)

@@ -14,7 +14,7 @@ jujube_src,exceptions,12
 jujube_src,hold_slack_ns,0.000565
 jujube_src,max_delays_ns,10.952
 jujube_src,period_ns,0.952
-jujube_src,power_mw,65.2379
+jujube_src,power_mw,422.883
 jujube_src,setup_slack_ns,0.026741
 jujube_src,synth_cells,34029
 jujube_src,timed_endpoints,66722
