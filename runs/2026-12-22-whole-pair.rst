@@ -227,4 +227,17 @@ The top's second whole run
 
 With that row in ``signoff/pending`` (commit ``1664a16``), the top's whole
 run was started again at 00:40, alone, in the same build folder, so that its
-verdict lists every miss. Its result is added here when it ends.
+verdict lists every miss. By 02:36 it had passed lock, size, structure,
+design, equiv, bench, rtl, coverage, gatesim, placement, power, lvs,
+crossings, grid, mutants, parasitics, electrical, slack, corners, macros and
+drc (4,754 s), and the ir check read the new row::
+
+    OPEN  ir           0 of 2 items passed, 3685 s
+            fail drop/VDD: 3.4734 % (at most 2), 24.3 mV at u_slice1 (427.815, 306.153) [open: tool: ...]
+            fail drop/VSS: 4.1577 % (at most 2), 29.1 mV at u_slice1 (427.815, 305.769) [open: tool: ...]
+
+Memory ran short during it: at 01:13 RAM was full and 26 GB of the 32 GB
+swap file were in use, with two Yosys processes of 16 GB resident each, so a
+second swap file of 24 GB was added; no process was killed. The timing
+audit, routing, levels and goals were still running when this record was
+written, so this run has no verdict here yet.
