@@ -236,8 +236,24 @@ drc (4,754 s), and the ir check read the new row::
             fail drop/VDD: 3.4734 % (at most 2), 24.3 mV at u_slice1 (427.815, 306.153) [open: tool: ...]
             fail drop/VSS: 4.1577 % (at most 2), 29.1 mV at u_slice1 (427.815, 305.769) [open: tool: ...]
 
+It ended at 02:56 (8,131 s)::
+
+    PASS  exceptions   3 of 3 items passed, 7667 s
+    PASS  clocks       13 of 13 items passed, 7668 s
+    PASS  constrained  19 of 19 items passed, 7669 s
+    PASS  sdc          22 of 22 items passed, 7673 s
+    PASS  routing      6 of 6 items passed, 8131 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        3 of 4 items passed, 0 s
+            fail bench_returns_per_cycle: 3.967 (at least 4) [open: ...]
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN jujube_src (not signed off): 27 passed; open: ir, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures equal the first run's to the digit, and ``runs/signoff.csv``
+stayed as that run left it. It is not signed off: the returns per cycle miss
+the specification, and the ir items rest on the stand-in check.
+
 Memory ran short during it: at 01:13 RAM was full and 26 GB of the 32 GB
 swap file were in use, with two Yosys processes of 16 GB resident each, so a
-second swap file of 24 GB was added; no process was killed. The timing
-audit, routing, levels and goals were still running when this record was
-written, so this run has no verdict here yet.
+second swap file of 24 GB was added; no process was killed.

@@ -64,7 +64,8 @@ whole-pair                  6ca63c2,   GDS, both levels,       slice +13.7,     
                                        whole sign-off runs of
                                        the slice (PASS) and
                                        the top (FAIL: ir, a
-                                       tool item; goals open)
+                                       tool item; then OPEN
+                                       with it listed)
 ==========================  =========  ======================  ================  ==============  ===============  ==============  ==============  ============================
 
 Records:
