@@ -207,7 +207,7 @@ FLAT_REPORTS := $(foreach mode,func shift,$(foreach corner,SS FF,build/flat/$(mo
 .PHONY: flat-timing
 flat-timing: build/flat/summary.txt
 
-build/jujube_src/10_finish.spef: build/jujube_src/10_finish.odb
+build/%/10_finish.spef: build/%/10_finish.odb
 	@test -f $@
 
 build/flat/summary.txt: $(FLAT_REPORTS) scripts/flat_summary.py
@@ -309,10 +309,24 @@ ir-spread:
 ir-sum-spread: ir-spread
 	python3 scripts/ir_sum.py --slice $(IR_SLICE_RUN) --top $(IR_TOP_RUN) --top-voltages $(IR_SPREAD)
 
+# clock arrival by clock at SS on the routed levels, without derates; a functional clock whose
+# own flops spread more than SPREAD_LIMIT (50 ps) fails, and SPREAD_LIMIT=30 is the bad input
+SPREAD_LIMIT ?= 50
+.PHONY: clock-skew
+clock-skew: $(foreach level,$(LEVELS),build/$(level)/10_finish.spef)
+	@mkdir -p $(CHECKS)/clock_skew
+	@status=0; for level in $(LEVELS); do for mode in $(MODES); do \
+		LEVEL=$$level MODE=$$mode CORNER=SS SPREAD_LIMIT=$(SPREAD_LIMIT) SDC=constraints/$${level}_$$mode.sdc \
+			REPORT=$(CHECKS)/clock_skew/$${level}_$$mode.rpt $(LAYOUT) -log $(CHECKS)/clock_skew/$${level}_$$mode.log \
+			scripts/clock_skew.tcl > /dev/null || status=1; \
+		grep -E '^clock_skew: (pass|FAIL)' $(CHECKS)/clock_skew/$${level}_$$mode.log; \
+		grep -q '^clock_skew: wrote' $(CHECKS)/clock_skew/$${level}_$$mode.log || { tail -5 $(CHECKS)/clock_skew/$${level}_$$mode.log; status=1; }; \
+	done; done; exit $$status
+
 # Sign-off: every level from its GDS, the slice before the top, one whole run at a time, then
 # the project's own checks. Only SIGNOFF PASS at every level and passing checks sign it off.
 .PHONY: signoff own-checks
-own-checks: check-floorplan gate flat-timing scan-shift reset-x ir-sum ir-sum-spread
+own-checks: check-floorplan gate flat-timing clock-skew scan-shift reset-x ir-sum ir-sum-spread
 
 signoff: gds views
 	@status=0; for level in $(LEVELS); do \
