@@ -65,5 +65,25 @@ when most slots' next lines fall on one channel, and cycles in which the
 bench's scheduler model cannot return four lines at once because its
 returns must go to four different slices. The second is outside the block.
 
+Cause
+-----
+
+The loop from request to return runs at full load with no headroom. Each
+slice can make exactly one request a cycle, which is also the one return a
+cycle that it has to take for the block to reach 4, and each channel sends
+at most one return a cycle. A cycle in which a slice cannot request is
+therefore never made up later, because no later cycle can carry two of its
+requests or two of its returns. The three attempts changed which slot asks
+in a cycle, not how many requests a slice can make, so none of them changed
+that capacity, and each only cut the number of lost cycles. The kept design
+measures 3.967. The best figure reached was 3.999, 3.991 and 3.994 (seeds 1,
+2 and 3) with the out-of-order pick, which was not merged.
+
+The bench's scheduler model, which stands for the channel scheduler of
+another team, is the second limit named above. Its return policy is given in
+``tb/README.rst``: at most one return a channel and one a slice in a cycle,
+so a cycle in which the ready lines cannot be matched to four different
+slices returns fewer than four.
+
 What was not tried: a lookahead of more than 4 lines, and letting the slices
 see the spine's queue depths, which would need new slice ports.
