@@ -34,43 +34,156 @@ estimates.
 Outline and pins
 ----------------
 
-The die is 521.10 x 408.51 um with a notch of 150.12 x 51.06 um in the middle
-of its south edge, for the channel scheduler. The mesh, install, demand,
-ring, clock, reset and test pins stand on the north edge over the spine. The
-scheduler's return and request pins stand on the notch's north edge, on M3,
-M5 and M7, each 0.075 um inside that edge. The router counts the area
-outside the notched outline as an obstruction, so a pin that touched the
-edge would be a short against it. The scheduler's wires must therefore run
-0.075 um into the block on the pin's own track to reach the pin.
+The die is 521.10 x 408.51 um, with a notch of 150.12 x 51.06 um in the
+middle of its south edge for the channel scheduler, so the block covers
+205,209.4 um2. The four slices stand in two rows on both sides of the
+spine, and every pin of the block stands over the spine, between x = 186.70
+and 334.42 um. Pins are 0.2 um long on M3, M5 and M7, with the layer's own
+width, and each layer takes a share of the pins in proportion to its free
+tracks over the spine. Within a group the bits run in ascending order from
+west to east, and the layers interleave along the edge.
 
-Signals route up to M7. M8 and M9 carry the power mesh, with 1.6 um straps at
-a 10.8 um pitch on M8 and a 21.6 um pitch on M9, and the supply pins are the
-M9 straps. Over the spine, M7 straps stand every 10.8 um as well. The static drop
-limit is 3% per rail, shared as 1% inside the slice and 2% at the top, and
-the top's share is measured with the mesh fed over all its M9 straps.
+The north edge (pins from y = 408.31 to 408.51 um) carries, from west to
+east:
 
-Clocks, resets and test
------------------------
+==========================================  ===========  =================
+Group                                       Pins         x (um)
+==========================================  ===========  =================
+mesh port 2 (``mesh2_*``)                   562          186.70 to 220.72
+mesh port 0 (``mesh0_*``)                   562          220.72 to 254.56
+install (``ins_*``)                         72           254.61 to 258.78
+demand lookup (``dmd_*``)                   74           258.85 to 263.29
+``clk``, ``ring_clk``, ``scan_clk``         3            263.42 to 263.50
+``rst_n``, ``ring_rst_n``                   2            263.56 to 263.63
+``scan_mode``, ``scan_en``                  2            263.67 to 263.82
+``scan_in[7:0]``, ``scan_out[7:0]``         16           263.82 to 264.83
+``ring_in[15:0]``, ``ring_out[15:0]``       32           264.85 to 266.81
+mesh port 1 (``mesh1_*``)                   562          266.89 to 300.62
+mesh port 3 (``mesh3_*``)                   562          300.64 to 334.42
+==========================================  ===========  =================
+
+Within a mesh port the order is ``addr``, ``credit``, ``data``, ``dmd``,
+``poison`` and ``valid``. Ports 2 and 0 face the west slices and ports 1 and
+3 the east ones, as the slices' own pins do.
+
+The notch's north edge carries the four channels, 594 pins each, from west
+to east: ``ret0_*``, ``req0_*``, ``ret1_*``, ``req1_*``, ``ret2_*``,
+``req2_*``, ``ret3_*`` and ``req3_*`` (x = 186.70 to 334.42 um; channel 0
+starts at 186.70, 1 at 223.89, 2 at 260.43 and 3 at 297.61). Each return
+group runs ``data``, ``poison``, ``tag``, ``valid`` and each request group
+``addr``, ``credit``, ``tag``, ``valid``. These pins stand 0.075 um inside
+the notch edge (from y = 51.135 to 51.335 um), because the router counts
+the area outside the notched outline as an obstruction and a pin touching
+the edge would be a short against it. The scheduler's wires must therefore
+run 0.075 um into the block on the pin's own track to reach the pin.
+
+Signals route up to M7. A wire of the chip can cross the block only on M8
+and M9, which carry the block's power mesh.
+
+Clocks and modes
+----------------
 
 ``clk`` runs at 952 ps, ``ring_clk`` at 5 ns and ``scan_clk`` at 10 ns, all
 three asynchronous to each other. In functional mode (``scan_mode`` 0,
 ``scan_en`` 0) the clock muxes at the top's clock entry pass ``clk`` and
 ``ring_clk``. In shift mode (``scan_mode`` 1, ``scan_en`` 1) both muxes pass
-``scan_clk``. The input and output delays of the top's ports are those of the
-specification: 380 ps on the mesh and demand ports, 520 ps on the install
-port, 335 ps on the return and request ports and 2.5 ns on the ring, each
-counted from the mean clock arrival at the spine's port registers.
+``scan_clk``. The muxes are not glitch-free, so ``scan_mode`` may change only
+while the clocks are stopped. The input and output delays of the top's
+ports are those of the specification: 380 ps on the mesh and demand ports,
+520 ps on the install port, 335 ps on the return and request ports and 2.5
+ns on the ring, each counted from the mean clock arrival at the spine's
+port registers. That mean is 552 ps at SS on the routed top, and the
+spine's ``clk`` flops spread over 36 ps around it (``doc/plan.rst``, clock
+arrival by clock). The hand-off SDC of each mode carries these delays as
+plain numbers.
 
-``rst_n`` and ``ring_rst_n`` assert asynchronously and are released through
-a synchronizer in each level. In test mode the resets are held off so that
-the chains can shift.
+Resets
+------
 
-There are 8 scan chains, ``scan_in[c]`` to ``scan_out[c]``, of 7,724 to 7,729
-flops each. Every chain runs through the four slices (``u_slice0``,
-``u_slice2``, ``u_slice3``, ``u_slice1``) with runs of spine flops around them.
-ASAP7's scan flop has only an inverted output, and the flow adds inverters
-when it repairs, so whether a chain inverts is a property of the layout.
-``make scan-shift`` shifts a pattern through every chain of the routed
-netlists and prints each chain's length and parity. In test mode every SRAM
-enable is held low, so the SRAMs keep their contents through a scan test and
-their outputs hold the last word read.
+``rst_n`` (``clk`` domain) and ``ring_rst_n`` (ring domain) assert
+asynchronously and are released through a synchronizer in each level, and
+the slices leave reset after the spine. Either may be asserted alone:
+
+- ``rst_n`` alone ends every stream, frees every line, clears the counters
+  and restarts every credit count (8 a request channel, 16 a mesh port).
+  ``ins_ready`` and ``dmd_ready`` stay low until every slice is out of
+  reset. The ring and its registers keep running, and the ``clk`` copy of
+  each ``CONTROL`` register takes the ring's value again within about 10
+  ``ring_clk`` cycles. The channel scheduler, the mesh stop and the home
+  agent share ``rst_n`` and must drop what they hold for the block.
+- ``ring_rst_n`` alone returns the ring registers to their reset values and
+  drops the accesses on the ring, and ``ring_out`` carries idle words while
+  it lasts. Streams, lookups, returns and releases go on, and the ``clk``
+  copies of ``CONTROL`` follow the reset values within about 10
+  ``ring_clk`` cycles of its release.
+
+In test mode both resets are held off, so the chains can shift.
+
+Scan
+----
+
+There are 8 scan chains, from ``scan_in[c]`` to ``scan_out[c]``, clocked by
+``scan_clk`` in shift mode. Every chain runs through the four slices
+(``u_slice0``, ``u_slice2``, ``u_slice3``, ``u_slice1``) with runs of spine
+flops before, between and after them. ASAP7's scan flop has only an
+inverted output, and the flow adds inverters when it repairs, so whether a
+chain inverts is a property of the layout. ``make scan-shift`` shifts a
+pattern through every chain of the routed netlists and prints each chain's
+length and parity. On the routed top of the whole runs in
+``runs/2026-12-22-whole-pair.rst`` it gives:
+
+=====  ===================================  ======  ===========  ========
+Chain  Ports                                Flops   In a slice   Inverts
+=====  ===================================  ======  ===========  ========
+0      ``scan_in[0]`` to ``scan_out[0]``    7,724   1,493        no
+1      ``scan_in[1]`` to ``scan_out[1]``    7,725   1,493        yes
+2      ``scan_in[2]`` to ``scan_out[2]``    7,728   1,494        no
+3      ``scan_in[3]`` to ``scan_out[3]``    7,725   1,493        yes
+4      ``scan_in[4]`` to ``scan_out[4]``    7,724   1,493        no
+5      ``scan_in[5]`` to ``scan_out[5]``    7,729   1,494        yes
+6      ``scan_in[6]`` to ``scan_out[6]``    7,724   1,493        no
+7      ``scan_in[7]`` to ``scan_out[7]``    7,729   1,494        yes
+=====  ===================================  ======  ===========  ========
+
+In test mode every SRAM enable is held low, so the SRAMs keep their
+contents through a scan test and their outputs hold the last word read.
+
+Supply and IR drop
+------------------
+
+M8 and M9 carry the power mesh, with 1.6 um straps at a 10.8 um pitch on M8
+and a 21.6 um pitch on M9, and the supply pins (``VDD``, ``VSS``) are the M9
+straps. The top's drop is measured with the mesh fed over all of its M9
+straps, so the chip's grid must feed them along their length. Over the spine,
+M7 straps stand every 10.8 um as well. Each slice has 19 supply pins a rail
+on M6, straps of 0.288 um across the whole slice, and the top's M7 straps
+cross each of them 17 times.
+
+The static drop limit is 3% a rail at 0.7 V, shared as 1% inside the slice
+and 2% at the top. Each slice draws 89.4 mW, 128 mA a rail, so the top's
+grid carries 6.7 mA into each slice supply pin. The layout tool's solver,
+which spreads that current over the pin's 17 crossings (0.30 to 0.43 mA
+each), gives 1.31% on VDD and 1.44% on VSS at the top, 0.71% and 0.67% at
+the slices, and 1.37% and 1.29% summed with the slice's own 0.66% and 0.62%
+(``make ir-spread`` and ``make ir-sum-spread``,
+``runs/2026-12-22-whole-pair.rst``). The sign-off command's solver draws
+each pin's 6.7 mA at the pin's middle, and its 3.47% and 4.16% stand as an
+open item below.
+
+Open items
+----------
+
+==============================  ==========================================================
+Item                            Figure and cause
+==============================  ==========================================================
+returns per cycle               3.967 against 4 in the sustained workload. Each slice
+                                makes at most one request a cycle, the one return a cycle
+                                that it must take, so a lost request cycle is never made
+                                up (``runs/2026-12-21-request-rate.rst``).
+top's static drop in sign-off   3.47% on VDD and 4.16% on VSS against 2%, from each slice's
+                                current drawn at the middle of its supply pins; 1.31%
+                                and 1.44% with it spread along the pins.
+hold at the top                 +0.6 ps at FF in sign-off, inside the spine.
+==============================  ==========================================================
+
+The top is not signed off while the first two stand in ``signoff/pending``.

@@ -174,6 +174,46 @@ Clock gates are ICGx1 with the test enable on ``scan_en``. In test mode
 (``scan_mode`` high) every SRAM enable is held low, so shifting neither
 writes nor reads the SRAMs.
 
+Clock arrival by clock
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each clock gets its own tree, and ``clk`` carries nearly all of the flops.
+The figures below are the arrival at SS on the routed layouts of the whole
+runs in ``runs/2026-12-22-whole-pair.rst``, from the extracted wires and
+without the on-chip variation derates, as ``make clock-skew`` reports them
+(``runs/2026-12-23-closure.rst``). The sign-off figures of 251 ps (slice) and
+228 ps (top) of skew take every register of both functional clocks
+together, so they hold the gap between the ``clk`` and ``ring_clk`` trees,
+which are asynchronous to each other. Within ``clk`` the spread is 38 ps in
+the slice and 36 ps at the top.
+
+======================================  =========  ==========  ===========  ===========
+Group (ps, SS)                          Pins       Earliest    Latest       Mean
+======================================  =========  ==========  ===========  ===========
+slice ``clk`` flops                     11,792     325.7       364.0        345.5
+slice ``ring_clk`` flops                159        106.9       108.7        107.9
+slice SRAM clock pins                   8          328.1       352.4        341.9
+slice clock gate clock pins             695        149.8       301.5        281.6
+slice ``scan_clk`` flops (shift)        11,951     106.9       364.0        342.3
+top ``clk`` flops (spine)               13,801     530.7       566.5        552.1
+top ``ring_clk`` flops (spine)          223        349.4       351.7        350.5
+top clock gate clock pins               76         388.7       477.9        438.4
+slice ``clk`` pins at the top           4          233.5       254.5        239.0
+top ``scan_clk`` flops (shift)          14,024     364.2       588.9        571.1
+======================================  =========  ==========  ===========  ===========
+
+The SRAMs hang on the register tree, and their clock pins fall inside the
+spread of the flops that drive their inputs (325.7 to 364.0 ps) and take
+their outputs (333.9 to 346.6 ps). A clock gate sits ahead of its flops in
+the tree, so its clock pin sees the edge 38 to 193 ps (slice) and 75 to 162
+ps (top) before the flops that drive its enable, and that much comes off
+the enable path's setup time. A slice's ``clk`` pin at the top plus the
+slice's own mean of 345.5 ps lands at 579 to 600 ps, 27 to 48 ps after the
+mean of all the spine's flops. Slice 3's pin is the late one, by 20 ps. In shift mode ``scan_clk`` also reaches the ring's flops through the
+short ``ring_clk`` tree, so its spread of 257 ps (slice) and 225 ps (top) is
+the gap between the two trees. The hold checks of the shift mode cover that
+hop.
+
 Floorplan
 ---------
 
