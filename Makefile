@@ -94,7 +94,7 @@ build/%/10_finish.def build/%/10_finish.v: build/%/10_finish.odb
 SLICE_VIEWS := $(addprefix build/src_slice/views/src_slice,.lef .v .sdc $(foreach corner,SS FF TT,_$(corner).lib _$(corner).spef))
 views: $(SLICE_VIEWS)
 
-build/src_slice/views.sum: build/src_slice/10_finish.odb flow/views.tcl $(call flow_common,src_slice) \
+build/src_slice/views.sum: build/src_slice/10_finish.odb flow/views.tcl flow/shapes.tcl $(call flow_common,src_slice) \
 		$(call macro_files,src_slice,lef|lib) $(call sdc_files,src_slice) FORCE
 	$(write_sum)
 
@@ -103,6 +103,104 @@ $(SLICE_VIEWS) &: build/src_slice/views.sum
 		CORNER=$$corner LEVEL=src_slice SDC=constraints/src_slice_func.sdc $(LAYOUT) -log build/src_slice/views_$$corner.log \
 			flow/views.tcl > /dev/null || { tail -20 build/src_slice/views_$$corner.log; exit 1; }; \
 	done
+
+# hand-off views of the routed top, a session for each corner; the SS one also writes the
+# abstract and the netlist
+top_views = $(addprefix build/jujube_src/views/jujube_src,_$(1).lib _$(1).spef $(if $(filter SS,$(1)),.lef .v))
+TOP_VIEWS := $(foreach corner,SS FF TT,$(call top_views,$(corner)))
+views: $(TOP_VIEWS)
+
+build/jujube_src/views.sum: build/jujube_src/10_finish.odb flow/jujube_src/views.tcl flow/shapes.tcl \
+		$(call flow_common,jujube_src) $(call macro_files,jujube_src,lef|lib) $(call sdc_files,jujube_src) FORCE
+	$(write_sum)
+
+define top_view_rule
+$(call top_views,$(1)) &: build/jujube_src/views.sum
+	CORNER=$(1) LEVEL=jujube_src SDC=constraints/jujube_src_func.sdc $$(LAYOUT) -log build/jujube_src/views_$(1).log \
+		flow/jujube_src/views.tcl > /dev/null || { tail -20 build/jujube_src/views_$(1).log; exit 1; }
+endef
+$(foreach corner,SS FF TT,$(eval $(call top_view_rule,$(corner))))
+
+# Hand-off constraints of each level and mode, which load without the constraints' helper:
+# the timer writes them back after reading them on the hand-off netlist at SS.
+SDC_HELPER := /opt/signoff/sdc.tcl
+HANDOFF_SDC := $(foreach level,$(LEVELS),$(foreach mode,func shift,build/$(level)/views/$(level)_$(mode).sdc))
+views: $(HANDOFF_SDC)
+
+define handoff_sdc_rule
+build/$(1)/handoff_$(2).sum: build/$(1)/views/$(1).v build/$(1)/views/$(1)_SS.spef flow/handoff_sdc.tcl flow/platform.tcl \
+		flow/macro_views.tcl flow/macros.txt $(call macro_files,$(1),lib_SS) $(call sdc_files,$(1)) $(SDC_HELPER) FORCE
+	$$(write_sum)
+
+build/$(1)/views/$(1)_$(2).sdc: build/$(1)/handoff_$(2).sum
+	LEVEL=$(1) MODE=$(2) $$(LAYOUT) -log build/$(1)/handoff_$(2).log flow/handoff_sdc.tcl > /dev/null \
+		|| { tail -20 build/$(1)/handoff_$(2).log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(foreach mode,func shift,$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
+
+# Checks of the hand-off views: each abstract against the routed DEF, each timing view against
+# the layout tool's own times at its corner alone, each netlist against the one that make equiv
+# proves, and the hand-off constraints against the source constraints on the same views. Each
+# abstract is also read back by OpenROAD (the pictures' command) with the kit's technology LEF.
+# VIEWS_CASE names a folder of broken copies that stand in for the views of the same name;
+# check-views-cases makes them and must see each fail.
+VIEW_CHECKS := build/checks/views
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+KIT_LIBS := $(foreach corner,SS TT FF,--kit-lib $(corner)=$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_$(corner)_nldm_220123.lib)
+.PHONY: check-views check-handoff-sdc check-views-cases
+
+level_views = build/$(1)/views/$(1).v build/$(1)/views/$(1)_$(2).spef $(call macro_files,$(1),lib_$(2)) \
+	flow/platform.tcl flow/macro_views.tcl flow/macros.txt
+define view_arrivals_rule
+$(VIEW_CHECKS)/arrivals/$(1)_$(2).txt: scripts/view_arrivals.tcl $(call level_views,$(1),$(2)) $(call sdc_files,$(1)) $(SDC_HELPER)
+	@mkdir -p $$(@D)
+	LEVEL=$(1) CORNER=$(2) REPORT=$$@ $$(LAYOUT) -log $(VIEW_CHECKS)/arrivals/$(1)_$(2).log scripts/view_arrivals.tcl \
+		> /dev/null || { tail -20 $(VIEW_CHECKS)/arrivals/$(1)_$(2).log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(foreach corner,SS TT FF,$(eval $(call view_arrivals_rule,$(level),$(corner)))))
+
+check-views: $(SLICE_VIEWS) $(TOP_VIEWS) $(foreach level,$(LEVELS),build/$(level)/10_finish.def \
+		$(foreach corner,SS TT FF,$(VIEW_CHECKS)/arrivals/$(level)_$(corner).txt))
+	@mkdir -p $(VIEW_CHECKS)
+	@status=0; for level in $(LEVELS); do \
+		lef=build/$$level/views/$$level.lef; \
+		if [ -n "$(VIEWS_CASE)" ] && [ -f "$(VIEWS_CASE)/$$level.lef" ]; then lef=$(VIEWS_CASE)/$$level.lef; fi; \
+		rm -f $(VIEW_CHECKS)/lef_load_$$level.txt; \
+		TECH_LEF=$(TECH_LEF) LEF=$$lef LEVEL=$$level REPORT=$(VIEW_CHECKS)/lef_load_$$level.txt \
+			$(PICTURE) scripts/lef_load.tcl > $(VIEW_CHECKS)/lef_load_$$level.log 2>&1; \
+		python3 scripts/check_views.py views --level $$level --views build/$$level/views --routed-def build/$$level/10_finish.def \
+			--tech $(TECH_LEF) --lef-load $(VIEW_CHECKS)/lef_load_$$level.txt --arrivals $(VIEW_CHECKS)/arrivals \
+			--proved build/$$level/10_finish.v $(KIT_LIBS) $(if $(VIEWS_CASE),--case $(VIEWS_CASE)) \
+			> $(VIEW_CHECKS)/$$level.txt 2>&1 || status=1; \
+		cat $(VIEW_CHECKS)/$$level.txt; \
+	done; exit $$status
+
+# worst slack from the source constraints and from the hand-off file, each in a session of its own
+define handoff_timing_rule
+$(VIEW_CHECKS)/sdc/$(1)_$(2)_$(3)_source.txt: scripts/handoff_timing.tcl $(call level_views,$(1),$(3)) $(call sdc_files,$(1)) $(SDC_HELPER)
+	@mkdir -p $$(@D)
+	LEVEL=$(1) MODE=$(2) CORNER=$(3) ROLE=source SDC=constraints/$(1)_$(2).sdc REPORT=$$@ \
+		$$(LAYOUT) -log $$(@:.txt=.log) scripts/handoff_timing.tcl > /dev/null || { tail -20 $$(@:.txt=.log); exit 1; }
+
+$(VIEW_CHECKS)/sdc/$(1)_$(2)_$(3)_handoff.txt: scripts/handoff_timing.tcl $(call level_views,$(1),$(3)) build/$(1)/views/$(1)_$(2).sdc
+	@mkdir -p $$(@D)
+	LEVEL=$(1) MODE=$(2) CORNER=$(3) ROLE=handoff SDC=build/$(1)/views/$(1)_$(2).sdc REPORT=$$@ \
+		$$(LAYOUT) -log $$(@:.txt=.log) scripts/handoff_timing.tcl > /dev/null || { tail -20 $$(@:.txt=.log); exit 1; }
+endef
+$(foreach level,$(LEVELS),$(foreach mode,func shift,$(foreach corner,SS TT FF,\
+	$(eval $(call handoff_timing_rule,$(level),$(mode),$(corner))))))
+
+check-handoff-sdc: $(foreach level,$(LEVELS),$(foreach mode,func shift,$(foreach corner,SS TT FF,$(foreach role,source handoff,\
+		$(VIEW_CHECKS)/sdc/$(level)_$(mode)_$(corner)_$(role).txt))))
+	@status=0; for level in $(LEVELS); do \
+		python3 scripts/check_views.py sdc --level $$level --reports $(VIEW_CHECKS)/sdc > $(VIEW_CHECKS)/sdc_$$level.txt 2>&1 \
+			|| status=1; \
+		cat $(VIEW_CHECKS)/sdc_$$level.txt; \
+	done; exit $$status
+
+check-views-cases: $(foreach corner,SS TT FF,$(VIEW_CHECKS)/arrivals/jujube_src_$(corner).txt) \
+		$(VIEW_CHECKS)/sdc/jujube_src_func_SS_source.txt
+	LAYOUT="$(LAYOUT)" MAKE="$(MAKE)" sh tests/cases/views/run_cases.sh
 
 # GDS of each routed level: the kit's cells, and the GDS of each macro that has one; a macro
 # without a GDS stays an empty black box
@@ -326,7 +424,7 @@ clock-skew: $(foreach level,$(LEVELS),build/$(level)/10_finish.spef)
 # Sign-off: every level from its GDS, the slice before the top, one whole run at a time, then
 # the project's own checks. Only SIGNOFF PASS at every level and passing checks sign it off.
 .PHONY: signoff own-checks
-own-checks: check-floorplan gate flat-timing clock-skew scan-shift reset-x ir-sum ir-sum-spread
+own-checks: check-floorplan gate flat-timing clock-skew check-views check-handoff-sdc scan-shift reset-x ir-sum ir-sum-spread
 
 signoff: gds views
 	@status=0; for level in $(LEVELS); do \

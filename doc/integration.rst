@@ -10,26 +10,52 @@ floorplan and budgets in ``plan.rst``.
 What is handed over
 -------------------
 
-==============================  =============================================================  ====================
-Item                            File (after ``make gds views flat-timing``)                    Built by
-==============================  =============================================================  ====================
-top GDS, slices merged in       ``build/jujube_src/jujube_src.gds``                            ``make gds``
-top DEF, netlist, SPEF          ``build/jujube_src/10_finish.def``, ``.v``, ``.spef``          ``make route``
-slice GDS                       ``build/src_slice/src_slice.gds``                              ``make gds``
-slice abstract                  ``build/src_slice/views/src_slice.lef``                        ``make views``
-slice timing models             ``build/src_slice/views/src_slice_SS.lib``, ``_FF``, ``_TT``   ``make views``
-slice netlist and SDC           ``build/src_slice/views/src_slice.v``, ``.sdc``                ``make views``
-slice SPEF                      ``build/src_slice/views/src_slice_SS.spef``, ``_FF``, ``_TT``  ``make views``
-final slice budgets             ``constraints/src_slice_budgets.sdc``                          committed
-flat timing across both levels  ``build/flat/summary.txt``                                     ``make flat-timing``
-==============================  =============================================================  ====================
+==============================  ===============================================================  ====================
+Item                            File (after ``make gds views flat-timing``)                      Built by
+==============================  ===============================================================  ====================
+top GDS, slices merged in       ``build/jujube_src/jujube_src.gds``                              ``make gds``
+top DEF, netlist, SPEF          ``build/jujube_src/10_finish.def``, ``.v``, ``.spef``            ``make route``
+top abstract                    ``build/jujube_src/views/jujube_src.lef``                        ``make views``
+top timing models               ``build/jujube_src/views/jujube_src_SS.lib``, ``_FF``, ``_TT``   ``make views``
+top netlist                     ``build/jujube_src/views/jujube_src.v``                          ``make views``
+top SPEF                        ``build/jujube_src/views/jujube_src_SS.spef``, ``_FF``, ``_TT``  ``make views``
+top SDC, one for each mode      ``build/jujube_src/views/jujube_src_func.sdc``, ``_shift.sdc``   ``make views``
+slice GDS                       ``build/src_slice/src_slice.gds``                                ``make gds``
+slice abstract                  ``build/src_slice/views/src_slice.lef``                          ``make views``
+slice timing models             ``build/src_slice/views/src_slice_SS.lib``, ``_FF``, ``_TT``     ``make views``
+slice netlist                   ``build/src_slice/views/src_slice.v``                            ``make views``
+slice SPEF                      ``build/src_slice/views/src_slice_SS.spef``, ``_FF``, ``_TT``    ``make views``
+slice SDC, one for each mode    ``build/src_slice/views/src_slice_func.sdc``, ``_shift.sdc``     ``make views``
+SDC of slice timing models      ``build/src_slice/views/src_slice.sdc``                          ``make views``
+final slice budgets             ``constraints/src_slice_budgets.sdc``                            committed
+flat timing across both levels  ``build/flat/summary.txt``                                       ``make flat-timing``
+==============================  ===============================================================  ====================
 
 Every file is rebuilt from the repository. Each timing model is written in a
-session with only its own corner loaded, from the slice's constraints
-without their driving cell, so that the clock-to-output and the clock pin's
-insertion delay are that corner's alone. Figures that involve the SRAMs rest
-on the kit's typical-only SRAM view with a 10% derate, so they are
-estimates.
+session with only its own corner loaded, from the level's functional
+constraints without their driving cell, so that the clock-to-output and the
+clock pin's insertion delay are that corner's alone. The timing models
+cover the functional mode. Figures that involve the SRAMs rest on the kit's
+typical-only SRAM view with a 10% derate, so they are estimates.
+
+The top's abstract gives the bounding box as its size and describes the
+notch by an ``OVERLAP`` obstruction, whose three rectangles cover the
+notched outline. It obstructs M1 to M8 over that outline only, so the notch
+is free. On the pin layers the obstruction stops 0.2 um short of the pins,
+and the top's own wires in that strip stand in the abstract as more of a
+pin or as obstructions. M9 holds only the supply straps, which are the
+pins. The kit's technology LEF has no ``OVERLAP`` layer, so a reader that
+uses it drops that obstruction with a warning, and a placer then sees the
+whole bounding box as the block.
+
+The hand-off SDC of each level and mode is the timer's own write of the
+constraints, read on the hand-off netlist with the SS parasitics, so the
+port budgets stand as plain numbers counted from the SS clock arrival, and
+the file needs nothing but the views. At SS it gives the same worst setup
+and hold slack as the constraints it comes from. At TT and FF the source
+constraints count the budgets from each corner's own arrival, so there the
+two differ by up to 18 ps of setup (the top in shift mode at TT) and 0.6 ps
+of hold (``runs/2026-12-23-handoff-views.rst``).
 
 Outline and pins
 ----------------

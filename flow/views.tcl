@@ -1,5 +1,6 @@
 # One corner a session: with several loaded, every view would get the slow clock-to-output.
 source flow/common.tcl
+source flow/shapes.tcl
 set timing_view 1
 set ::clock_tree_built 1
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "10_finish"}]
@@ -50,48 +51,10 @@ if {$corner eq "SS"} {
         dict set cut $layer [expr {$edge - [ord::microns_to_dbu $pin_clearance]}]
     }
     set strip_shapes {}
-    set shape [odb::dbShape]
-    set itr [odb::dbWireShapeItr]
     foreach net [$block getNets] {
         set owner ""
         foreach term [$net getBTerms] { set owner [$term getName] }
-        set boxes {}
-        if {[$net getWire] ne "NULL"} {
-            $itr begin [$net getWire]
-            while {[$itr next $shape]} {
-                if {[$shape isVia]} {
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL"} { set via [$shape getVia] }
-                    lassign [$shape getViaXY] x y
-                    foreach box [$via getBoxes] {
-                        set layer [$box getTechLayer]
-                        if {$layer eq "NULL"} continue
-                        lappend boxes [list [$layer getName] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
-                            [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
-                    }
-                } else {
-                    lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] \
-                        [$shape xMax] [$shape yMax]]
-                }
-            }
-        }
-        foreach swire [$net getSWires] {
-            foreach box [$swire getWires] {
-                if {[$box isVia]} {
-                    set via [$box getTechVia]
-                    if {$via eq "NULL"} { set via [$box getBlockVia] }
-                    lassign [$box getViaXY] x y
-                    foreach via_box [$via getBoxes] {
-                        set layer [$via_box getTechLayer]
-                        if {$layer eq "NULL"} continue
-                        lappend boxes [list [$layer getName] [expr {[$via_box xMin] + $x}] [expr {[$via_box yMin] + $y}] \
-                            [expr {[$via_box xMax] + $x}] [expr {[$via_box yMax] + $y}]]
-                    }
-                    continue
-                }
-                lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
+        set boxes [net_shapes $net]
         foreach box $boxes {
             lassign $box layer x0 y0 x1 y1
             if {![dict exists $cut $layer] || $x1 <= [dict get $cut $layer]} continue
