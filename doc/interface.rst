@@ -145,6 +145,25 @@ order in which they reached it, and requests that reach it in the same cycle
 go in slice order 0, 1, 2, 3. A ``reqC_credit`` pulse can be used for a
 request two cycles later.
 
+Each slice sends at most one request a cycle. A stream is ready when its
+next line fits in its window of 16 held lines, a pool line is free for it,
+and the slice holds a credit for the line's channel. Among the channels of
+the ready streams the slice takes the one with the most credits, the lower
+channel on a tie. On that channel it takes the first ready stream in slot
+order after the slot of its previous request, on whichever channel that
+request went, and wraps round after the last slot.
+
+While every request of a slice goes to one channel, this is a plain
+rotation. A stream that stays ready on that channel is requested before any
+other stream of the slice is requested twice, so it waits for at most 22
+requests with the slice's 23 slots. No such bound holds once the slice's
+requests change channel, because a request on another channel moves the
+start of the rotation to that request's slot. For example, a stream in
+slot 0 that waits on channel 3 is passed over for as long as the slice's
+requests alternate between slot 1 on channel 0 and slot 2 on channel 3.
+The wait has no bound in cycles either, because a channel's credits come
+back only as the scheduler takes its requests.
+
 Returns
 ~~~~~~~
 

@@ -551,6 +551,8 @@ task automatic test_credits();
   if (scheduler.taken != model.total_requests)
     model.fail($sformatf("after the held channels the scheduler took %0d requests, the model saw %0d", scheduler.taken,
                          model.total_requests));
+  for (int channel = 3; channel >= 0; channel--)
+    request_turns(channel);
   mesh_withheld(0, 1);
   mesh_withheld(3, 0);
   early_queue(0, 6, 0);
@@ -882,6 +884,75 @@ task automatic channel_starved(int channel);
   cycles(300);
   trainer.install_percent = 0;
   agent.lookup_percent = 0;
+endtask
+
+// Every slot of every slice filled with streams whose eight lines all lie on
+// one channel, so that every request goes to it. The model checks that a
+// stream ready there, from its install on, is requested before any other
+// stream of its slice is requested twice.
+task automatic request_turns(int channel);
+  localparam int LINES = 8;
+  int strides [$];
+  int lows [$];
+  int waits;
+  int first_waits;
+  int passes;
+  int waited;
+  $display("[%0d] credits: turns of the streams on channel %0d", cycle, channel);
+  drain(4000);
+
+  // strides and low address bytes that keep eight lines on the channel
+  for (int stride = -64; stride <= 64; stride++)
+    for (int low = 0; low < 256 && stride != 0; low++) begin
+      bit same;
+      same = 1;
+      for (int i = 0; i < LINES; i++)
+        if (channel_of(line_address(46'(low), stride, i)) != channel)
+          same = 0;
+      if (same) begin
+        strides.push_back(stride);
+        lows.push_back(low);
+      end
+    end
+  if (strides.size() == 0) begin
+    model.fail($sformatf("bench fault: no stride keeps %0d lines on channel %0d", LINES, channel));
+    return;
+  end
+
+  waits = model.turn_waits;
+  first_waits = model.turn_first_waits;
+  passes = model.turn_passes;
+  model.turn_longest = 0;
+  model.turn_other_requests = 0;
+  model.turn_channel = channel;
+  trainer.install_percent = 0;
+  agent.lookup_percent = 0;
+  for (int i = 0; i < 4 * 32; i++) begin
+    int pick;
+    addr_t base;
+    pick = random.below(strides.size());
+    base = random.address();
+    base[7:0] = 8'(lows[pick]);
+    trainer.plan(base, strides[pick], LINES);
+  end
+  waited = 0;
+  while (!trainer.idle() && waited < 20000) begin
+    @(negedge clk);
+    waited++;
+  end
+  if (!trainer.idle())
+    model.fail($sformatf("bench fault: the installs for the turns on channel %0d were not all taken", channel));
+  drain(6000);
+  model.turn_channel = -1;
+
+  $display("  %0d waits checked after a request, %0d requests of other streams during them, at most %0d in one; %0d first requests checked",
+           model.turn_waits - waits, model.turn_passes - passes, model.turn_longest, model.turn_first_waits - first_waits);
+  if (model.turn_other_requests != 0)
+    model.fail($sformatf("bench fault: %0d requests on other channels during the turns on channel %0d",
+                         model.turn_other_requests, channel));
+  if (model.turn_waits - waits < 4 * 32 || model.turn_longest < 11)
+    model.fail($sformatf("the turns on channel %0d checked %0d waits of at most %0d requests; the slices were never full",
+                         channel, model.turn_waits - waits, model.turn_longest));
 endtask
 
 // DR-5: mesh credits withheld while two promoted returns arrive back to

@@ -15,6 +15,18 @@ package src_model_pkg;
   localparam int REQ_CREDITS = 8;
   localparam int MESH_CREDITS = 16;
 
+  // A stream counts as ready in the turn check only while its window and
+  // each pool bank of its slice are this far from full. Requests still in
+  // the slice or the spine queue are not yet seen at the pins, and a bank
+  // with fewer than three free lines does not offer every cycle.
+  localparam int TURN_WINDOW_LIMIT = 12;
+  localparam int TURN_BANK_LIMIT = 48;
+
+  // A new stream's wait is counted from this many cycles after its install,
+  // which covers its way into a slot and the spine queue ahead of the
+  // requests that pass it.
+  localparam int TURN_READY_CYCLES = 64;
+
   // Below the smallest legal STREAMS (12): while every slice holds fewer
   // live streams, every slice has a free slot and the rotation is strict.
   localparam int STREAM_CAP = 11;
@@ -163,6 +175,13 @@ package src_model_pkg;
     bit stuck;
     line_rec lines[];
 
+    // turn check: waiting for a request, the streams requested meanwhile,
+    // and before the first request the slices that requested one twice
+    bit turn_waiting;
+    longint turn_from;
+    bit turn_passed[int];
+    bit [3:0] turn_twice;
+
     function new(int serial_number, addr_t base_addr, int stride_lines, int length_lines, longint now);
       serial = serial_number;
       base = base_addr;
@@ -247,6 +266,14 @@ package src_model_pkg;
     int judged_either;
     lookup_rec last_lookup;
 
+    // turn check on one channel, off at -1
+    int turn_channel;
+    int turn_waits;
+    int turn_first_waits;
+    int turn_passes;
+    int turn_longest;
+    int turn_other_requests;
+
     // kept across resets
     int dmd_latency;
     int promote_latency_max;
@@ -261,6 +288,7 @@ package src_model_pkg;
       dmd_latency = -1;
       window_start = -1;
       window_end = -1;
+      turn_channel = -1;
       new_epoch();
     endfunction
 
@@ -427,6 +455,10 @@ package src_model_pkg;
       streams.push_back(stream);
       foreach (stream.lines[i])
         copies[stream.lines[i].addr].push_back(stream.lines[i]);
+      if (turn_channel >= 0) begin
+        stream.turn_waiting = channel_of(base) == turn_channel;
+        stream.turn_from = now + TURN_READY_CYCLES;
+      end
       if (verbose)
         $display("[%0d] install %0d base %h stride %0d length %0d slice %0d", now, stream.serial, base, stride, length,
                  predicted_slice(stream));
@@ -476,8 +508,117 @@ package src_model_pkg;
       found.channel = c;
       found.tag = tag;
       outstanding[tag] = found;
+      if (turn_channel >= 0)
+        check_turn(found, slice, c);
       if (verbose)
         $display("[%0d] request ch%0d tag %h %s", now, c, tag, describe(found));
+    endfunction
+
+    // Turns on one channel. While every request of a slice goes to one
+    // channel, a stream that is ready there is requested before any other
+    // stream of the slice is requested twice. Until its first request the
+    // slice of a stream is unknown, so its wait fails only once every slice
+    // has requested some stream twice. A request on another channel ends
+    // every wait that its slice may hold.
+    function void check_turn(line_rec line, int slice, int c);
+      stream_rec stream;
+      int held [4][4];
+      stream = line.owner;
+      if (c != turn_channel) begin
+        turn_other_requests++;
+        foreach (streams[i])
+          if (streams[i].slice == slice || streams[i].slice < 0)
+            end_wait(streams[i]);
+        return;
+      end
+      pool_lines_held(held);
+      foreach (streams[i]) begin
+        stream_rec waiting;
+        waiting = streams[i];
+        if (waiting == stream || !waiting.turn_waiting || now < waiting.turn_from)
+          continue;
+        if (waiting.slice >= 0 && waiting.slice != slice)
+          continue;
+        if (!turn_ready(waiting, held)) begin
+          end_wait(waiting);
+          continue;
+        end
+        if (waiting.turn_passed.exists(stream.serial)) begin
+          if (waiting.slice >= 0) begin
+            fail($sformatf("stream %0d of slice %0d was requested twice on channel %0d while stream %0d waited there with its line %0d",
+                           stream.serial, slice, c, waiting.serial, next_unrequested(waiting)));
+            end_wait(waiting);
+            continue;
+          end
+          waiting.turn_twice[slice] = 1'b1;
+          if (&waiting.turn_twice) begin
+            fail($sformatf("stream %0d waited for its first request on channel %0d while every slice requested one of its streams twice",
+                           waiting.serial, c));
+            end_wait(waiting);
+          end
+          continue;
+        end
+        waiting.turn_passed[stream.serial] = 1;
+        if (waiting.slice >= 0)
+          turn_passes++;
+      end
+      if (stream.turn_waiting && now >= stream.turn_from) begin
+        if (line.index == 0)
+          turn_first_waits++;
+        else begin
+          turn_waits++;
+          if (stream.turn_passed.num() > turn_longest)
+            turn_longest = stream.turn_passed.num();
+        end
+      end
+      end_wait(stream);
+      stream.turn_waiting = turn_ready(stream, held);
+      stream.turn_from = now;
+    endfunction
+
+    function void end_wait(stream_rec stream);
+      stream.turn_waiting = 0;
+      stream.turn_passed.delete();
+      stream.turn_twice = 4'd0;
+    endfunction
+
+    function int next_unrequested(stream_rec stream);
+      for (int i = 0; i < stream.length; i++)
+        if (stream.lines[i].t_request < 0)
+          return i;
+      return -1;
+    endfunction
+
+    // The stream is surely ready on the checked channel
+    function bit turn_ready(stream_rec stream, int held[4][4]);
+      int next;
+      if (stream.t_end >= 0 || stream.stuck)
+        return 0;
+      next = next_unrequested(stream);
+      if (next < 0 || channel_of(stream.lines[next].addr) != turn_channel)
+        return 0;
+      if (next - stream.next_out > TURN_WINDOW_LIMIT)
+        return 0;
+      for (int s = 0; s < 4; s++)
+        for (int bank = 0; bank < 4; bank++)
+          if ((stream.slice < 0 || stream.slice == s) && held[s][bank] > TURN_BANK_LIMIT)
+            return 0;
+      return 1;
+    endfunction
+
+    // Pool lines that each slice's streams hold in each bank, by their tags
+    function void pool_lines_held(output int held[4][4]);
+      for (int s = 0; s < 4; s++)
+        for (int bank = 0; bank < 4; bank++)
+          held[s][bank] = 0;
+      foreach (streams[i]) begin
+        stream_rec stream;
+        stream = streams[i];
+        if (stream.slice < 0 || stream.t_end >= 0)
+          continue;
+        for (int j = stream.next_out; j < stream.length && stream.lines[j].t_request >= 0; j++)
+          held[stream.slice][stream.lines[j].tag[13:12]]++;
+      end
     endfunction
 
     function void confirm_slice(stream_rec stream, int slice);
