@@ -306,3 +306,87 @@ Found in the first runs
        No grid change was made.
      - Sign-off ``ir`` of the top, ``make ir-spread`` and
        ``make ir-sum-spread`` (:doc:`../runs/2026-12-22-whole-pair`)
+
+Found at closure
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - CL-1
+     - The outlines fixed at RTL freeze were the project's own figures and
+       no check held a layout to them.
+     - medium
+     - The locked limits hold them as goals on ``die_area_um2``: at most
+       36,945 um2 for the slice and 212,875 um2 for the top's bounding box.
+     - Sign-off ``lock``, ``placement`` and ``goals`` of both levels
+       (:doc:`../runs/2026-12-23-closure`)
+   * - CL-2
+     - The sign-off's clock skew (251 ps in the slice, 228 ps at the top)
+       was not split by clock, so a poor ``clk`` tree could hide in it.
+     - medium
+     - None needed: within ``clk`` the flops spread 38.3 ps (slice) and
+       35.8 ps (top) at SS without derates. The rest is the gap to the
+       short ``ring_clk`` tree, which is asynchronous. The figures stand in
+       the plan's clocking section.
+     - ``make clock-skew``, which fails above 50 ps
+       (:doc:`../runs/2026-12-23-closure`)
+   * - CL-3
+     - The specification left the request pick's order free and gave no
+       bound, so mutants 13 (slice) and 17 (top), which take one slot out
+       of channel 3's turns, survived, and a stream could starve on a
+       channel while every test passed.
+     - medium
+     - The specification states the bound that the design has: while all
+       of a slice's requests go to one channel, a ready stream waits for
+       at most 22 requests. It also states why no bound holds once the
+       requests change channel (the four picks share one pointer). No RTL
+       change. The reference model checks the bound.
+     - Bench ``credits`` (``request_turns`` on each channel), which now
+       catches both mutants (:doc:`../runs/2026-12-23-request-turns`)
+   * - CL-4
+     - The return-rate miss (3.967 against 4) was recorded by its attempts,
+       not by its cause.
+     - low
+     - No RTL change. The record, the pending row and the README state the
+       cause: one request a slice and one return a channel a cycle, so a
+       lost request cycle is never made up. The bench's scheduler model
+       states its return policy.
+     - Bench ``workload``; ``runs/2026-12-21-request-rate.rst``
+   * - CL-5
+     - The top's sign-off hold is +0.6 ps at FF, inside the spine.
+     - low
+     - None: no closure item laid the top out again, so the hold repair
+       was left with its margin.
+     - Sign-off ``slack`` of the top (:doc:`../runs/2026-12-22-whole-pair`)
+   * - CL-6
+     - The flat timing test cases named a development folder outside the
+       repository.
+     - low
+     - The cases name the build folder's own paths.
+     - The flat summary on ``tests/cases/flat_timing`` still fails with the
+       same five problems (:doc:`../runs/2026-12-23-closure`)
+   * - CL-7
+     - The integration notes gave no current for the slices' supply pins,
+       on which the top's ir 'tool:' row stands.
+     - low
+     - ``doc/integration.rst`` states 6.7 mA per slice supply pin. The
+       slice's layout and power did not change, so the ir check and
+       ``make ir-spread`` were not run again.
+     - ``make ir-spread`` (:doc:`../runs/2026-12-22-whole-pair`)
+   * - CL-8
+     - The constraints source the sign-off command's helper by an absolute
+       path, so they do not load at chip integration, and the top had no
+       hand-off views of its own.
+     - high
+     - ``make views`` writes the top's abstract, Liberty a corner a
+       session, SPEF and netlist, and a stand-alone SDC for each level and
+       mode.
+     - ``make check-views``, ``make check-handoff-sdc`` and
+       ``make check-views-cases`` (:doc:`../runs/2026-12-23-handoff-views`)
