@@ -66,6 +66,16 @@ whole-pair                  6ca63c2,   GDS, both levels,       slice +13.7,     
                                        the top (FAIL: ir, a
                                        tool item; then OPEN
                                        with it listed)
+closure                     e6d4de3,   checks on the layouts   unchanged         0               unchanged        none            none            slice 36,944.7 um2,
+                            ed81893    of whole-pair: outline                                                                                        top 212,874.6 um2 (goals
+                                       goals, clock arrival                                                                                          pass)
+                                       by clock
+handoff-views               4a0e322    hand-off views of both  views: top func   none            views: top func  none            none            unchanged
+                                       levels and their        SS +32.1                          SS +26.4
+                                       checks
+request-turns               09c4a02    bench and mutants,      none              none            none             none            none            none
+                                       both levels (slice
+                                       30 of 30, top 29 of 30)
 ==========================  =========  ======================  ================  ==============  ===============  ==============  ==============  ============================
 
 Records:
@@ -88,3 +98,9 @@ Records:
 - ``2026-12-22-pair-signoff.rst`` (the slice's whole run with swap: PASS; the top's, stopped)
 - ``2026-12-22-whole-pair.rst`` (both levels rebuilt again, the whole runs of both, and the
   top's IR drop with the slices' power)
+- ``2026-12-23-closure.rst`` (the outline goals, clock arrival by clock, and the other closure
+  items on the layouts of the whole runs)
+- ``2026-12-23-handoff-views.rst`` (the top's hand-off views, the stand-alone SDC and the
+  checks of each view)
+- ``2026-12-23-request-turns.rst`` (the request pick's bound and the check that catches mutants
+  13 and 17)
