@@ -74,8 +74,8 @@ handoff-views               4a0e322    hand-off views of both  views: top func  
                                        levels and their        SS +32.1                          SS +26.4
                                        checks
 request-turns               09c4a02    bench and mutants,      none              none            none             none            none            none
-                                       both levels (slice
-                                       30 of 30, top 29 of 30)
+                                       both levels (slice 30
+                                       of 30, top 29 of 30)
 ==========================  =========  ======================  ================  ==============  ===============  ==============  ==============  ============================
 
 Records:
