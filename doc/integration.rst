@@ -38,6 +38,14 @@ clock pin's insertion delay are that corner's alone. The timing models
 cover the functional mode. Figures that involve the SRAMs rest on the kit's
 typical-only SRAM view with a 10% derate, so they are estimates.
 
+The slice's port budgets in ``constraints/src_slice_budgets.sdc`` are the
+final ones. They were set from flat timing of the routed top with the four
+slices linked in, and the rebudget section of
+``runs/2026-12-21-rebudget.rst`` gives each port's budget and flat slack
+before and after. ``make flat-timing`` times both levels flat again from
+the hand-off netlists and SPEF, and ``runs/2026-12-21-flat-timing.rst``
+and ``runs/2026-12-23-release-1.0.rst`` show its summary.
+
 The top's abstract gives the bounding box as its size and describes the
 notch by an ``OVERLAP`` obstruction, whose three rectangles cover the
 notched outline. It obstructs M1 to M8 over that outline only, so the notch

@@ -41,8 +41,9 @@ copied limits. ``placement`` measures the areas, so each goal was judged by
     figures: die_area_um2=2.1287e+05 core_area_um2=1.8425e+05 cell_area_um2=9854.8
 
 The top's other five goals need the bench's figures and the ``levels``
-check, which that run did not make, so they report no figure. Their
-verdict stands in the whole runs and in the run below with the bench.
+check, which that run did not make, so they report no figure there. They
+are judged with the outline goals in the whole runs of release 1.0
+(``runs/2026-12-23-release-1.0.rst``).
 
 Clock arrival by clock
 ----------------------

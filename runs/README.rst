@@ -76,6 +76,12 @@ handoff-views               4a0e322    hand-off views of both  views: top func  
 request-turns               09c4a02    bench and mutants,      none              none            none             none            none            none
                                        both levels (slice 30
                                        of 30, top 29 of 30)
+release-1.0                 89d3822    make signoff from a     slice +13.7,      0               slice +8.4,      none            0               slice 36,944.7 um2,
+                                       fresh clone: GDS, both  top +26.7,                        top +0.6,                                        top 212,874.6 um2
+                                       levels, rebuilt the     flat +8.8                         flat +2.4
+                                       same; slice PASS, top
+                                       OPEN (ir, goals); own
+                                       checks
 ==========================  =========  ======================  ================  ==============  ===============  ==============  ==============  ============================
 
 Records:
@@ -104,3 +110,5 @@ Records:
   checks of each view)
 - ``2026-12-23-request-turns.rst`` (the request pick's bound and the check that catches mutants
   13 and 17)
+- ``2026-12-23-release-1.0.rst`` (release 1.0: make signoff from a fresh clone, both whole runs
+  and the project's own checks)
