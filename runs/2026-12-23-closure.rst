@@ -13,9 +13,9 @@ of their own. The table says which figure comes from which run.
 Figure                                      Value                                  Run
 ==========================================  =====================================  ==============================
 slice ``die_area_um2`` (goal, at most       36,944.7 um2, PASS                     ``--only placement,goals``,
-36,945)                                                                            commit ``e6d4de3``
+36,945)                                                                            commit ``3238aaf``
 top ``die_area_um2`` (goal, at most         212,874.6 um2, PASS                    ``--only placement,goals``,
-212,875)                                                                           commit ``e6d4de3``
+212,875)                                                                           commit ``3238aaf``
 ``clk`` spread of own flops, SS             slice 38.3 ps, top 35.8 ps             ``make clock-skew``,
                                                                                    ``ed81893``
 mutants caught                              slice 30 of 30 (13 now caught), top    ``--only bench,mutants``,

@@ -66,7 +66,7 @@ whole-pair                  6ca63c2,   GDS, both levels,       slice +13.7,     
                                        the top (FAIL: ir, a
                                        tool item; then OPEN
                                        with it listed)
-closure                     e6d4de3,   checks on the layouts   unchanged         0               unchanged        none            none            slice 36,944.7 um2,
+closure                     3238aaf,   checks on the layouts   unchanged         0               unchanged        none            none            slice 36,944.7 um2,
                             ed81893    of whole-pair: outline                                                                                        top 212,874.6 um2 (goals
                                        goals, clock arrival                                                                                          pass)
                                        by clock
