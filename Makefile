@@ -271,7 +271,7 @@ FUNCTION_CHECKS_jujube_src := lock,design,bench,coverage,mutants
 MODES := func shift
 
 .PHONY: check flow-checks gate early signoff-function
-check: signoff-function flow-checks
+check: signoff-function flow-checks clock-edge
 
 flow-checks: gate check-floorplan early equiv
 
@@ -421,10 +421,21 @@ clock-skew: $(foreach level,$(LEVELS),build/$(level)/10_finish.spef)
 		grep -q '^clock_skew: wrote' $(CHECKS)/clock_skew/$${level}_$$mode.log || { tail -5 $(CHECKS)/clock_skew/$${level}_$$mode.log; status=1; }; \
 	done; done; exit $$status
 
+# Clock edges of the clock gates: every run of the sign-off bench on the RTL, with
+# tb/clock_edge_watch.sv bound into each cell_clock_gate. clock-edge-case swaps in the top's
+# mutant 10 (tests/cases/clock_edge/cell_clock_gate.v) and must see the check fail.
+.PHONY: clock-edge clock-edge-case
+clock-edge:
+	@SIMULATE="$(SIMULATE)" python3 scripts/clock_edge.py --out $(CHECKS)/clock_edge
+
+clock-edge-case:
+	@SIMULATE="$(SIMULATE)" python3 scripts/clock_edge.py --out $(CHECKS)/clock_edge_case \
+		--gate tests/cases/clock_edge/cell_clock_gate.v --runs workload --expect-fail
+
 # Sign-off: every level from its GDS, the slice before the top, one whole run at a time, then
 # the project's own checks. Only SIGNOFF PASS at every level and passing checks sign it off.
 .PHONY: signoff own-checks
-own-checks: check-floorplan gate flat-timing clock-skew check-views check-handoff-sdc scan-shift reset-x ir-sum ir-sum-spread
+own-checks: check-floorplan gate flat-timing clock-skew clock-edge check-views check-handoff-sdc scan-shift reset-x ir-sum ir-sum-spread
 
 signoff: gds views
 	@status=0; for level in $(LEVELS); do \
