@@ -82,6 +82,10 @@ release-1.0                 89d3822    make signoff from a     slice +13.7,     
                                        same; slice PASS, top
                                        OPEN (ir, goals); own
                                        checks
+clock-edge                  03bc439    bench runs on the RTL   none              none            none             none            none            none
+                                       with a watch in every
+                                       clock gate: 11 pass,
+                                       mutant 10 fails
 ==========================  =========  ======================  ================  ==============  ===============  ==============  ==============  ============================
 
 Records:
@@ -112,3 +116,5 @@ Records:
   13 and 17)
 - ``2026-12-23-release-1.0.rst`` (release 1.0: make signoff from a fresh clone, both whole runs
   and the project's own checks)
+- ``2026-12-23-clock-edge.rst`` (the clock-edge watch in every clock gate, and the top's
+  mutant 10)
