@@ -86,6 +86,11 @@ clock-edge                  03bc439    bench runs on the RTL   none             
                                        with a watch in every
                                        clock gate: 11 pass,
                                        mutant 10 fails
+ci-disk                     03bc439    CI on a clean clone     none              none            none             none            none            none
+                                       (build 5.8 GB at its
+                                       peak); the top's ir
+                                       again (3.47% and
+                                       4.16%, tool row)
 ==========================  =========  ======================  ================  ==============  ===============  ==============  ==============  ============================
 
 Records:
@@ -118,3 +123,5 @@ Records:
   and the project's own checks)
 - ``2026-12-23-clock-edge.rst`` (the clock-edge watch in every clock gate, and the top's
   mutant 10)
+- ``2026-12-23-ci-disk.rst`` (CI stopped by a full disk, the CI run on a clean clone, and the
+  top's ir row tried again)
