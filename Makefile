@@ -121,22 +121,26 @@ $(call top_views,$(1)) &: build/jujube_src/views.sum
 endef
 $(foreach corner,SS FF TT,$(eval $(call top_view_rule,$(corner))))
 
-# Hand-off constraints of each level and mode, which load without the constraints' helper:
-# the timer writes them back after reading them on the hand-off netlist at SS.
+# Hand-off constraints of each level, mode and corner, which load without the constraints'
+# helper: the timer writes them back after reading them on the hand-off netlist with the
+# corner's cells and parasitics, one corner a session.
 SDC_HELPER := /opt/signoff/sdc.tcl
-HANDOFF_SDC := $(foreach level,$(LEVELS),$(foreach mode,func shift,build/$(level)/views/$(level)_$(mode).sdc))
+HANDOFF_SDC := $(foreach level,$(LEVELS),$(foreach mode,func shift,$(foreach corner,SS TT FF,\
+	build/$(level)/views/$(level)_$(mode)_$(corner).sdc)))
 views: $(HANDOFF_SDC)
 
 define handoff_sdc_rule
-build/$(1)/handoff_$(2).sum: build/$(1)/views/$(1).v build/$(1)/views/$(1)_SS.spef flow/handoff_sdc.tcl flow/platform.tcl \
-		flow/macro_views.tcl flow/macros.txt $(call macro_files,$(1),lib_SS) $(call sdc_files,$(1)) $(SDC_HELPER) FORCE
+build/$(1)/handoff_$(2)_$(3).sum: build/$(1)/views/$(1).v build/$(1)/views/$(1)_$(3).spef flow/handoff_sdc.tcl \
+		flow/platform.tcl flow/macro_views.tcl flow/macros.txt $(call macro_files,$(1),lib_$(3)) $(call sdc_files,$(1)) \
+		$(SDC_HELPER) FORCE
 	$$(write_sum)
 
-build/$(1)/views/$(1)_$(2).sdc: build/$(1)/handoff_$(2).sum
-	LEVEL=$(1) MODE=$(2) $$(LAYOUT) -log build/$(1)/handoff_$(2).log flow/handoff_sdc.tcl > /dev/null \
-		|| { tail -20 build/$(1)/handoff_$(2).log; exit 1; }
+build/$(1)/views/$(1)_$(2)_$(3).sdc: build/$(1)/handoff_$(2)_$(3).sum
+	LEVEL=$(1) MODE=$(2) CORNER=$(3) $$(LAYOUT) -log build/$(1)/handoff_$(2)_$(3).log flow/handoff_sdc.tcl > /dev/null \
+		|| { tail -20 build/$(1)/handoff_$(2)_$(3).log; exit 1; }
 endef
-$(foreach level,$(LEVELS),$(foreach mode,func shift,$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
+$(foreach level,$(LEVELS),$(foreach mode,func shift,$(foreach corner,SS TT FF,\
+	$(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
 
 # Checks of the hand-off views: each abstract against the routed DEF, each timing view against
 # the layout tool's own times at its corner alone, each netlist against the one that make equiv
@@ -182,9 +186,10 @@ $(VIEW_CHECKS)/sdc/$(1)_$(2)_$(3)_source.txt: scripts/handoff_timing.tcl $(call 
 	LEVEL=$(1) MODE=$(2) CORNER=$(3) ROLE=source SDC=constraints/$(1)_$(2).sdc REPORT=$$@ \
 		$$(LAYOUT) -log $$(@:.txt=.log) scripts/handoff_timing.tcl > /dev/null || { tail -20 $$(@:.txt=.log); exit 1; }
 
-$(VIEW_CHECKS)/sdc/$(1)_$(2)_$(3)_handoff.txt: scripts/handoff_timing.tcl $(call level_views,$(1),$(3)) build/$(1)/views/$(1)_$(2).sdc
+$(VIEW_CHECKS)/sdc/$(1)_$(2)_$(3)_handoff.txt: scripts/handoff_timing.tcl $(call level_views,$(1),$(3)) \
+		build/$(1)/views/$(1)_$(2)_$(3).sdc
 	@mkdir -p $$(@D)
-	LEVEL=$(1) MODE=$(2) CORNER=$(3) ROLE=handoff SDC=build/$(1)/views/$(1)_$(2).sdc REPORT=$$@ \
+	LEVEL=$(1) MODE=$(2) CORNER=$(3) ROLE=handoff SDC=build/$(1)/views/$(1)_$(2)_$(3).sdc REPORT=$$@ \
 		$$(LAYOUT) -log $$(@:.txt=.log) scripts/handoff_timing.tcl > /dev/null || { tail -20 $$(@:.txt=.log); exit 1; }
 endef
 $(foreach level,$(LEVELS),$(foreach mode,func shift,$(foreach corner,SS TT FF,\
@@ -199,7 +204,7 @@ check-handoff-sdc: $(foreach level,$(LEVELS),$(foreach mode,func shift,$(foreach
 	done; exit $$status
 
 check-views-cases: $(foreach corner,SS TT FF,$(VIEW_CHECKS)/arrivals/jujube_src_$(corner).txt) \
-		$(VIEW_CHECKS)/sdc/jujube_src_func_SS_source.txt
+		$(foreach corner,SS TT,$(VIEW_CHECKS)/sdc/jujube_src_func_$(corner)_source.txt)
 	LAYOUT="$(LAYOUT)" MAKE="$(MAKE)" sh tests/cases/views/run_cases.sh
 
 # GDS of each routed level: the kit's cells, and the GDS of each macro that has one; a macro

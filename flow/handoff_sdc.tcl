@@ -1,6 +1,6 @@
-# Hand-off constraints of one level and mode: the source constraints as read on the level's
-# hand-off netlist and SS parasitics, written back by the timer with every clock reference
-# resolved
+# Hand-off constraints of one level, mode and corner: the source constraints as read on the
+# level's hand-off netlist with the corner's cells and parasitics, written back by the timer
+# with every clock reference resolved
 source flow/platform.tcl
 source flow/macro_views.tcl
 
@@ -9,10 +9,12 @@ set mode $::env(MODE)
 set views build/$level/views
 
 # The port budgets count from the register that at_mean_arrival finds nearest the mean clock
-# arrival, and at SS alone, so that the file names the same register as the source
-# constraints do there. Another register, even one as near the mean, shares a different
-# part of the tree with the paths' ends and moved the top's shift setup slack by 19 ps.
-set corner SS
+# arrival at this corner, so that the file names the same register as the source constraints
+# do there. That register differs between corners, and another register, even one as near
+# the mean, shares a different part of the tree with the paths' ends (one picked from all
+# three corners together moved the top's shift setup slack at SS by 19 ps), so each corner
+# has a file of its own.
+set corner $::env(CORNER)
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach lef [macro_views $level lef] { read_lef $lef }
@@ -30,7 +32,7 @@ read_spef $views/${level}_$corner.spef
 set ::clock_tree_built 1
 read_sdc constraints/${level}_$mode.sdc
 
-set sdc $views/${level}_$mode.sdc
+set sdc $views/${level}_${mode}_$corner.sdc
 write_sdc $sdc.new
 
 # The driving cell is named without its library, so that the file reads at every corner.

@@ -547,13 +547,10 @@ def run_views(arguments):
     return verdicts.close()
 
 
-# Hand-off constraints: the same worst slack as the source constraints at SS, where both
-# count the port budgets from the same register, so the figures must agree to their last
-# digit. At TT and FF the source constraints take the register nearest that corner's own
-# mean clock arrival and the hand-off file keeps the SS one, so the slack there is only
-# noted. Every corner must read the file without an unmatched object.
+# Hand-off constraints: each corner's file gives the same worst slack as the source
+# constraints at that corner, where both count the port budgets from the same register, so
+# the figures must agree to their last digit; and it reads without an unmatched object.
 SDC_TOLERANCE_PS = 0.001
-SDC_JUDGED_CORNER = "SS"
 
 
 def read_timing(path):
@@ -587,12 +584,8 @@ def run_sdc(arguments):
             deltas = {figure: handoff[figure] - source[figure] for figure in ("setup", "hold")}
             detail = (f"setup {handoff['setup']:.3f} against {source['setup']:.3f}, hold {handoff['hold']:.3f} "
                       f"against {source['hold']:.3f} ps (hand-off against source")
-            if corner == SDC_JUDGED_CORNER:
-                ok = all(abs(delta) <= SDC_TOLERANCE_PS for delta in deltas.values())
-                verdicts.item(f"sdc_{mode}_{corner}_slack", ok, f"{detail}, at most {SDC_TOLERANCE_PS} ps apart)")
-            else:
-                print(f"note  views_{arguments.level}_sdc_{mode}_{corner}_slack  {detail}, "
-                      f"{deltas['setup']:+.3f} and {deltas['hold']:+.3f} ps; not judged: budgets from the SS register)")
+            ok = all(abs(delta) <= SDC_TOLERANCE_PS for delta in deltas.values())
+            verdicts.item(f"sdc_{mode}_{corner}_slack", ok, f"{detail}, at most {SDC_TOLERANCE_PS} ps apart)")
             verdicts.item(f"sdc_{mode}_{corner}_objects", not handoff_unmatched and not source_unmatched,
                           f"{len(handoff_unmatched)} unmatched in the hand-off file, {len(source_unmatched)} in the source "
                           f"{(handoff_unmatched + source_unmatched)[:2]}")

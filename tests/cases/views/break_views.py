@@ -50,12 +50,16 @@ text = text[:start] + "OR2x2" + text[start + len("AND2x2"):]
 print(f"cell_changed: {cell.group(3)} AND2x2_ASAP7_75t_{cell.group(2)} made OR2x2_ASAP7_75t_{cell.group(2)}")
 
 # hand-off constraints: a port that no longer matches, and a shorter clock period
-text = (views / f"{level}_func.sdc").read_text()
+text = (views / f"{level}_func_SS.sdc").read_text()
 port = re.search(r"get_ports \{(mesh0_\w+)\[0\]\}", text)
-(case("sdc_unmatched") / f"{level}_func.sdc").write_text(text.replace(port.group(0), f"get_ports {{{port.group(1)}x[0]}}", 1))
+(case("sdc_unmatched") / f"{level}_func_SS.sdc").write_text(text.replace(port.group(0), f"get_ports {{{port.group(1)}x[0]}}", 1))
 print(f"sdc_unmatched: {port.group(1)}[0] named {port.group(1)}x[0] once")
 faster, count = re.subn(r"(create_clock -name clk -period )952\.0000", r"\g<1>940.0000", text)
 if count != 1:
     sys.exit("no clk period of 952 ps in the hand-off constraints")
-(case("sdc_period") / f"{level}_func.sdc").write_text(faster)
+(case("sdc_period") / f"{level}_func_SS.sdc").write_text(faster)
 print("sdc_period: clk at 940 ps in place of 952")
+
+# hand-off constraints of another corner: the SS file, to be read at TT
+shutil.copy(views / f"{level}_func_SS.sdc", case("sdc_corner") / f"{level}_func_TT.sdc")
+print(f"sdc_corner: {level}_func_TT.sdc is {level}_func_SS.sdc")
