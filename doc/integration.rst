@@ -19,13 +19,15 @@ top abstract                    ``build/jujube_src/views/jujube_src.lef``       
 top timing models               ``build/jujube_src/views/jujube_src_SS.lib``, ``_FF``, ``_TT``   ``make views``
 top netlist                     ``build/jujube_src/views/jujube_src.v``                          ``make views``
 top SPEF                        ``build/jujube_src/views/jujube_src_SS.spef``, ``_FF``, ``_TT``  ``make views``
-top SDC, one for each mode      ``build/jujube_src/views/jujube_src_func.sdc``, ``_shift.sdc``   ``make views``
+top SDC, per mode and corner    ``build/jujube_src/views/jujube_src_func_SS.sdc``, ``_TT``,      ``make views``
+                                ``_FF``; ``jujube_src_shift_SS.sdc``, ``_TT``, ``_FF``
 slice GDS                       ``build/src_slice/src_slice.gds``                                ``make gds``
 slice abstract                  ``build/src_slice/views/src_slice.lef``                          ``make views``
 slice timing models             ``build/src_slice/views/src_slice_SS.lib``, ``_FF``, ``_TT``     ``make views``
 slice netlist                   ``build/src_slice/views/src_slice.v``                            ``make views``
 slice SPEF                      ``build/src_slice/views/src_slice_SS.spef``, ``_FF``, ``_TT``    ``make views``
-slice SDC, one for each mode    ``build/src_slice/views/src_slice_func.sdc``, ``_shift.sdc``     ``make views``
+slice SDC, per mode and corner  ``build/src_slice/views/src_slice_func_SS.sdc``, ``_TT``,        ``make views``
+                                ``_FF``; ``src_slice_shift_SS.sdc``, ``_TT``, ``_FF``
 SDC of slice timing models      ``build/src_slice/views/src_slice.sdc``                          ``make views``
 final slice budgets             ``constraints/src_slice_budgets.sdc``                            committed
 flat timing across both levels  ``build/flat/summary.txt``                                       ``make flat-timing``
@@ -56,14 +58,16 @@ pins. The kit's technology LEF has no ``OVERLAP`` layer, so a reader that
 uses it drops that obstruction with a warning, and a placer then sees the
 whole bounding box as the block.
 
-The hand-off SDC of each level and mode is the timer's own write of the
-constraints, read on the hand-off netlist with the SS parasitics, so the
-port budgets stand as plain numbers counted from the SS clock arrival, and
-the file needs nothing but the views. At SS it gives the same worst setup
-and hold slack as the constraints it comes from. At TT and FF the source
-constraints count the budgets from each corner's own arrival, so there the
-two differ by up to 18 ps of setup (the top in shift mode at TT) and 0.6 ps
-of hold (``runs/2026-12-23-handoff-views.rst``).
+The hand-off SDC of each level, mode and corner is the timer's own write of
+the constraints, read on the hand-off netlist with that corner's cells and
+parasitics alone, so the port budgets stand as plain numbers counted from
+that corner's clock arrival, and the file needs nothing but the views. Use
+each corner's file at its own corner: with the views of that corner it
+gives the same worst setup and hold slack as the constraints it comes from
+(``make check-handoff-sdc``). The budgets count from a register near the
+mean clock arrival, which differs between corners, so the SS file read at
+TT gives 2.8 ps more setup slack at the top than the constraints, and up to
+18 ps in shift mode (``runs/2026-12-23-handoff-sdc-corners.rst``).
 
 Outline and pins
 ----------------
@@ -128,8 +132,8 @@ ports are those of the specification: 380 ps on the mesh and demand ports,
 ns on the ring, each counted from the mean clock arrival at the spine's
 port registers. That mean is 552 ps at SS on the routed top, and the
 spine's ``clk`` flops spread over 36 ps around it (``doc/plan.rst``, clock
-arrival by clock). The hand-off SDC of each mode carries these delays as
-plain numbers.
+arrival by clock). The hand-off SDC of each mode and corner carries these
+delays as plain numbers.
 
 Resets
 ------

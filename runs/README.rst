@@ -91,6 +91,9 @@ ci-disk                     03bc439    CI on a clean clone     none             
                                        peak); the top's ir
                                        again (3.47% and
                                        4.16%, tool row)
+handoff-sdc-corners         c0e33ed    hand-off SDC per        none              none            none             none            none            none
+                                       corner: 24 of 24 items
+                                       equal to the source
 ==========================  =========  ======================  ================  ==============  ===============  ==============  ==============  ============================
 
 Records:
@@ -125,3 +128,5 @@ Records:
   mutant 10)
 - ``2026-12-23-ci-disk.rst`` (CI stopped by a full disk, the CI run on a clean clone, and the
   top's ir row tried again)
+- ``2026-12-23-handoff-sdc-corners.rst`` (the hand-off constraints written and judged at each
+  corner)
