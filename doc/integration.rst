@@ -221,7 +221,13 @@ returns per cycle               3.967 against 4 in the sustained workload. Each 
 top's static drop in sign-off   3.47% on VDD and 4.16% on VSS against 2%, from each slice's
                                 current drawn at the middle of its supply pins; 1.31%
                                 and 1.44% with it spread along the pins.
-hold at the top                 +0.6 ps at FF in sign-off, inside the spine.
+hold at the top                 +0.6 ps at FF in sign-off, inside the spine. The three
+                                worst hold paths (+0.6, +3.3 and +5.1 ps) are scan hops, a
+                                flop's QN wired straight to the next flop's SI. In the
+                                worst, the capturing flop hangs behind the return
+                                crossbar's clock gate for slice 3, and its clock arrives
+                                47 ps after the launching flop's, 21 ps of which the
+                                common path gives back (release 1.0's sign-off run).
 ==============================  ==========================================================
 
 The top is not signed off while the first two stand in ``signoff/pending``.
