@@ -390,3 +390,23 @@ Found at closure
        mode.
      - ``make check-views``, ``make check-handoff-sdc`` and
        ``make check-views-cases`` (:doc:`../runs/2026-12-23-handoff-views`)
+   * - CL-9
+     - The hand-off SDC was written at SS alone, so read at TT or FF it
+       counted the port budgets from the SS register and gave up to 2.8 ps
+       (top) and 4.7 ps (slice) more setup slack than the constraints it
+       comes from.
+     - medium
+     - ``flow/handoff_sdc.tcl`` writes a file for each level, mode and
+       corner, each in a session with only its corner loaded.
+     - ``make check-handoff-sdc`` judges all three corners, and the
+       ``sdc_corner`` case of ``make check-views-cases`` fails
+       (:doc:`../runs/2026-12-23-handoff-sdc-corners`)
+   * - CL-10
+     - The top's sign-off mutant 10, a clock gate clocked on the wrong
+       edge, changes no port in a zero-delay simulation, so no test could
+       catch it and a gate wired to the wrong edge would pass every run.
+     - medium
+     - No design change. A watch bound into every clock gate fails a gated
+       clock that rises off its source clock's rising edge.
+     - ``make clock-edge`` (in CI) and ``make clock-edge-case``
+       (:doc:`../runs/2026-12-23-clock-edge`)
