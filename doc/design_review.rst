@@ -404,7 +404,8 @@ Found at closure
    * - CL-10
      - The top's sign-off mutant 10, a clock gate clocked on the wrong
        edge, changes no port in a zero-delay simulation, so no test could
-       catch it and a gate wired to the wrong edge would pass every run.
+       catch it and a gate wired to the wrong edge would pass every bench
+       run.
      - medium
      - No design change. A watch bound into every clock gate fails a gated
        clock that rises off its source clock's rising edge.
