@@ -56,6 +56,13 @@ read every 30 s, peaked at 5.8 GB. The top's functional checks in that run::
 The lock check is not applicable in a clone outside the project's workspace;
 CI's own checkout passed it in the failed run above.
 
+The same run on a clean clone of ``ad308db``, after the hand-off SDC per
+corner, exited 0 after 1,402 s, again with 5.8 GB at its peak. Its routed
+netlists and the top's DEF had the hashes of release 1.0 (top netlist
+``c800b2e73d93``, slice netlist ``572562bc944a``, top DEF ``e2149b2b2ae2``,
+the first twelve digits of each SHA-256). The commits after ``ad308db``
+change only documents.
+
 The top's ir row tried again
 ----------------------------
 
