@@ -366,8 +366,9 @@ module release_arb #(
     end
   endgenerate
 
-  // counts
-  wire promoted_sent = bypass_sent | (early_take & early_pick_kind);
+  // counts: a confirmed bypass and a promoted line from the early table can
+  // leave in the same cycle, and each gives its place back
+  wire promoted_early = early_take & early_pick_kind;
   wire queued_sent = early_take & ~early_pick_kind;
   wire taken = reserve | early_take | order_take;
 
@@ -379,7 +380,7 @@ module release_arb #(
       order_previous <= {STREAMS{1'b0}};
     end
     else begin
-      promoted_count <= promoted_count + {3'd0, lookup_promote} - {3'd0, promoted_sent};
+      promoted_count <= promoted_count + {3'd0, lookup_promote} - {3'd0, bypass_sent} - {3'd0, promoted_early};
       queued_count <= queued_count + {4'd0, lookup_queue} - {4'd0, queued_sent};
       credits <= credits + {4'd0, credit_return} + {4'd0, refund} - {4'd0, taken};
       if (order_take)

@@ -3,7 +3,9 @@
 // on the way through. Registers 0 and 1 live in the ring domain, and registers 2
 // to 7 are ring-domain copies of clk-domain status. Control and status cross by
 // four-phase handshakes that repeat without end, so a reset of either domain alone
-// restarts the copy cleanly.
+// restarts the copy cleanly. After its own reset the receiving side copies only a
+// request that it has seen rise: one that is already high when the reset ends
+// holds a value from before the reset, and it is acknowledged without a copy.
 module ring_station (
   input  wire        ring_clk,
   input  wire        ring_rst,
@@ -112,17 +114,21 @@ module ring_station (
 
   // control crossing, clk side receives
   reg        control_acknowledge;
+  reg        control_request_seen_low;
   reg [15:0] control_clk;
   wire       control_request_clk;
 
   always @(posedge clk) begin
     if (rst) begin
       control_acknowledge <= 1'b0;
+      control_request_seen_low <= 1'b0;
       control_clk <= CONTROL_RESET;
     end
     else begin
       control_acknowledge <= control_request_clk;
-      if (control_request_clk && !control_acknowledge)
+      if (!control_request_clk)
+        control_request_seen_low <= 1'b1;
+      if (control_request_clk && !control_acknowledge && control_request_seen_low)
         control_clk <= control_hold;
     end
   end
@@ -175,16 +181,20 @@ module ring_station (
 
   // status crossing, ring side receives
   reg  status_acknowledge;
+  reg  status_request_seen_low;
   wire status_request_ring;
 
   always @(posedge ring_clk) begin
     if (ring_rst) begin
       status_acknowledge <= 1'b0;
+      status_request_seen_low <= 1'b0;
       status_ring <= 96'd0;
     end
     else begin
       status_acknowledge <= status_request_ring;
-      if (status_request_ring && !status_acknowledge)
+      if (!status_request_ring)
+        status_request_seen_low <= 1'b1;
+      if (status_request_ring && !status_acknowledge && status_request_seen_low)
         status_ring <= status_hold;
     end
   end
