@@ -106,9 +106,9 @@ cycle of the lookup, so the home agent can drop its DRAM read. A miss promises
 nothing, and the home agent reads DRAM. A missed line can still leave later in
 stream order with ``meshP_dmd`` = 0.
 
-A stream holds a line, for the purpose of lookups, from the cycle in which
-the line's request appears at a ``reqC`` port. A lookup taken in that cycle or
-later is compared with it.
+A lookup taken in the cycle in which the line's request appears at a
+``reqC`` port, or later, is compared with it. One taken earlier may find it
+too.
 
 Each slice has an early queue of 16 entries. Every promoted line holds one
 from its lookup until it leaves, since its return may find no mesh credit,
@@ -142,16 +142,17 @@ given tag is outstanding.
 
 Each channel has a queue of 16 in the spine. Requests leave a queue in the
 order in which they reached it, and requests that reach it in the same cycle
-go in slice order 0, 1, 2, 3. A ``reqC_credit`` pulse can be used for a
-request two cycles later.
+go in slice order 0, 1, 2, 3. A ``reqC_credit`` pulse in cycle p can be used
+for a request in cycle p+3.
 
-Each slice sends at most one request a cycle. A stream is ready when its
-next line fits in its window of 16 held lines, a pool line is free for it,
-and the slice holds a credit for the line's channel. Among the channels of
-the ready streams the slice takes the one with the most credits, the lower
-channel on a tie. On that channel it takes the first ready stream in slot
-order after the slot of its previous request, on whichever channel that
-request went, and wraps round after the last slot.
+Each slice sends at most one request a cycle. A stream is ready when its next
+line fits in its window of 16 held lines, a line of bank n mod 4 (64 of the
+pool's 256 lines) is on offer for its next line n, and the slice holds a
+credit for the line's channel. A bank offers each free line at most once in
+three cycles. Among the channels of the ready streams the slice takes the one
+with the most credits, the lower channel on a tie. On that channel it takes
+the first ready stream in slot order after the slot of its previous request,
+on whichever channel that request went, and wraps round after the last slot.
 
 While every request of a slice goes to one channel, this is a plain
 rotation. A stream that stays ready on that channel is requested before any
@@ -241,7 +242,9 @@ A station serves a command whose done bit is 0 and whose hop count is 0. It
 sets done, and then for a read replaces the data word with the register's
 value, and for a write stores the data word and passes it on. A station
 decrements the hop count of any command that it does not serve and whose
-done bit is 0. A command that comes back with done 0 named no station.
+done bit is 0. A command that comes back with done 0 named no station. Idle
+words pass every station unchanged. The head serves and counts down commands
+only on their way in.
 
 Registers that count or report ``clk`` events (indices 2 to 7) are copied to
 the ring domain continuously, so a read returns a value at most about 10
@@ -251,14 +254,15 @@ arrives. Counters are 16 bits and wrap. Sticky bits clear only at a ``clk``
 reset.
 
 The crossings assume that the ``ring_clk`` period is more than three ``clk``
-periods, as it is at 5 ns against 952 ps.
+periods and at most 10 ns, as it is at 5 ns against 952 ps.
 
 Head registers (hop 0):
 
 =====  ===================  ====  =========  ==========================================
 Index  Name                 Type  Reset      Meaning
 =====  ===================  ====  =========  ==========================================
-0      ``CONTROL``          RW    0x0001     bit 0 ``INS_ENABLE``
+0      ``CONTROL``          RW    0x0001     bit 0 ``INS_ENABLE``, bits 15:1 are stored
+                                             and read back, with no function
 1      ``SCRATCH``          RW    0x0000     no function
 2      ``STATUS``           RO    0x0000     bit 0 ``RET_COLLISION``, bit 1
                                              ``INS_REJECT``, bit 2 ``ALL_READY``
@@ -273,7 +277,9 @@ Slice registers (hop 1 to 4):
 =====  ===================  ====  =========  ==========================================
 Index  Name                 Type  Reset      Meaning
 =====  ===================  ====  =========  ==========================================
-0      ``CONTROL``          RW    0x0001     bit 0 ``REQ_ENABLE``: 0 stops new requests
+0      ``CONTROL``          RW    0x0001     bit 0 ``REQ_ENABLE``: 0 stops new requests,
+                                             bits 15:1 are stored and read back, with no
+                                             function
 1      ``SCRATCH``          RW    0x0000     no function
 2      ``STATUS``           RO    0x0000     bit 0 ``STRAY``
 3      ``RETURNS``          RO    0          returns accepted
@@ -338,11 +344,12 @@ inputs. Each level releases them through its own reset synchronizer.
 
 A ``clk`` reset alone ends every stream, frees every pool line, clears the
 counters and sticky bits and restarts the credit counts. While it lasts and
-until every slice is ready, ``ins_ready`` and ``dmd_ready`` are low and no
-transfer is taken on install, lookup, return or credit inputs. The ring keeps
-running, and the ring registers keep their values. The ``clk`` copy of each
-``CONTROL`` register returns to its reset value and takes the ring's value
-again within about 10 ``ring_clk`` cycles.
+until every slice is ready, ``ins_ready`` and ``dmd_ready`` are low. Return
+and credit inputs are ignored while ``rst_n`` is low and for two cycles after
+it rises, and the neighbours send none before the block's first request or
+line. The ring keeps running, and the ring registers keep their values. The
+``clk`` copy of each ``CONTROL`` register returns to its reset value and takes
+the ring's value again within about 10 ``ring_clk`` cycles.
 
 A ring reset alone returns the ring registers to their reset values and loses
 the accesses on the ring. ``ring_out`` carries idle words while it lasts.
@@ -359,9 +366,10 @@ after a ring reset may carry a command word.
 Test
 ----
 
-In scan shift (``scan_mode`` = 1, ``scan_en`` = 1) every flop is on one of eight
-chains from ``scan_in[i]`` to ``scan_out[i]``, clocked by ``scan_clk``. The
-chains invert. In functional mode ``scan_mode`` and ``scan_en`` are 0 and
-``scan_clk`` may stop. ``scan_mode`` selects the clocks through plain
-multiplexers that are not glitch-free, so it may change only while the clocks
-are stopped.
+In scan shift (``scan_mode`` = 1, ``scan_en`` = 1) every flop except those of
+the reset synchronizers is on one of eight chains from ``scan_in[i]`` to
+``scan_out[i]``, clocked by ``scan_clk``. Whether a chain inverts is given for
+each chain in the integration notes. In functional mode ``scan_mode`` and
+``scan_en`` are 0 and ``scan_clk`` may stop. ``scan_mode`` selects the clocks
+through plain multiplexers that are not glitch-free, so it may change only
+while the clocks are stopped.

@@ -84,6 +84,46 @@ is freed exactly once. A line that leaves early is marked sent and is skipped
 by its stream. A return that does not name a pending or promoted line writes
 nothing, so a stray or duplicate return cannot replace a filled line's data.
 
+The slice is handed over on its own, with its abstract, timing models and
+netlist, and can be built with ``STREAMS`` from 12 to 32. Every port is
+registered in the slice, and the spine drives it as below. The line, lookup
+and release rules of ``doc/interface.rst`` hold at the slice's ports with
+its own latencies.
+
+====================================  =======  ======  ==================================================
+Port                                  Dir      Width   What is seen
+====================================  =======  ======  ==================================================
+``clk``, ``ring_clk``                 in       1       the two functional clocks
+``rst_n``, ``ring_rst_n``             in       1       asynchronous resets, released through the slice's
+                                                       own synchronizers
+``slice_ready``                       out      1       low in the slice's ``clk`` reset, high from the
+                                                       cycle after it
+``ins_valid``                         in       1       an install, pushed with ``ins_base``,
+                                                       ``ins_stride`` and ``ins_length`` against slot
+                                                       credits. The spine sends only legal installs.
+``ins_credit``                        out      1       a slot credit: ``STREAMS`` pulses after a reset,
+                                                       then one for each stream that ends
+``dmd_valid``                         in       1       a lookup of ``dmd_addr``, one a cycle
+``dmd_rsp_valid``, ``dmd_rsp_hit``    out      1       the answer, 5 cycles after the lookup
+``req_valid``                         out      1       one request a cycle, with ``req_chan`` (2 bits),
+                                                       ``req_addr`` and ``req_tag``
+``req_tag``                           out      14      ``{line[7:0], generation[5:0]}``, without the
+                                                       slice field
+``req_credit``                        in       4       a pulse returns a credit of that channel. The
+                                                       slice holds 4 credits per channel at reset.
+``ret_valid``                         in       1       one return a cycle, with ``ret_tag`` (14 bits),
+                                                       ``ret_poison`` and ``ret_data``
+``rel_valid``                         out      1       one line a cycle, with ``rel_addr``, ``rel_data``,
+                                                       ``rel_poison`` and ``rel_dmd``
+``rel_credit``                        in       1       a pulse returns a release credit. The slice holds
+                                                       16 at reset and keeps the last one for early
+                                                       lines.
+``ring_in``, ``ring_out``             in, out  16      a ring station that holds each word one
+                                                       ``ring_clk`` cycle and serves hop count 0
+``scan_mode``, ``scan_en``            in       1       test mode and shift enable
+``scan_in``, ``scan_out``             in, out  8       eight scan chains, stitched by the flow
+====================================  =======  ======  ==================================================
+
 Spine
 -----
 
@@ -120,6 +160,9 @@ stages that placement may ask for.
 
 Throughput
 ----------
+
+The throughput figures are those of the sustained workload, whose streams,
+lookups and neighbours the README gives under Targets.
 
 Each slice takes one return and releases one line every cycle. A release loses
 a cycle only when every eligible line sits in the bank being written, or when
