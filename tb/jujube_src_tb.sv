@@ -750,6 +750,8 @@ module jujube_src_tb;
       model.fail("dmd_ready never rose after reset");
   endtask
 
+  `include "promoted_places.svh"
+  `include "ring_reset_copy.svh"
   `include "jujube_src_tests.svh"
 
   // Run selection

@@ -69,6 +69,7 @@ task automatic test_lookups();
   for (int slice = 0; slice < 4; slice++)
     promote_every_position(slice);
   drain(4000);
+  promoted_places();
   pool_fill(filled_last);
   if (filled_last != filled_first)
     model.fail($sformatf("a slice held %0d lines at the end and %0d at the start: pool lines were lost", filled_last,
@@ -1650,6 +1651,7 @@ task automatic test_resets();
   check_registers("after scan_clk ran the block");
   clk_reset_in_ring_reset();
   stray_before_reset();
+  ring_reset_copies();
 endtask
 
 // A stray return taken just before a clk reset must not act after it, also
