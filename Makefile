@@ -276,7 +276,7 @@ FUNCTION_CHECKS_jujube_src := lock,design,bench,coverage,mutants
 MODES := func shift
 
 .PHONY: check flow-checks gate early signoff-function
-check: signoff-function flow-checks clock-edge
+check: signoff-function flow-checks clock-edge ring-copy ring-copy-case
 
 flow-checks: gate check-floorplan early equiv
 
@@ -437,10 +437,36 @@ clock-edge-case:
 	@SIMULATE="$(SIMULATE)" python3 scripts/clock_edge.py --out $(CHECKS)/clock_edge_case \
 		--gate tests/cases/clock_edge/cell_clock_gate.v --runs workload --expect-fail
 
+# First copies of one ring station after a reset of each receiving side: CONTROL takes the
+# ring's value and status reads are at most 10 ring_clk cycles old (tb/ring_station_copy_tb.sv).
+# ring-copy-case runs the station of 017e15a (tests/cases/ring_copy) and must see it fail.
+.PHONY: ring-copy ring-copy-case
+RING_COPY_FILES = rtl/cell_sync.v tb/ring_station_copy_tb.sv
+
+define ring_copy_run
+	@mkdir -p $(CHECKS)/ring_copy
+	@$(SIMULATE) --seed 1 --top ring_station_copy_tb $(1) $(RING_COPY_FILES) > $(CHECKS)/ring_copy/$(2).log 2>&1; \
+	status=$$?; grep -E '^(RESULT|ERROR)' $(CHECKS)/ring_copy/$(2).log | sort | uniq -c; \
+	results=$$(grep -c '^RESULT' $(CHECKS)/ring_copy/$(2).log); \
+	errors=$$(grep -c '^ERROR' $(CHECKS)/ring_copy/$(2).log); \
+	if [ $$results -ne 9 ]; then verdict=incomplete; \
+	elif [ $$status -eq 0 ] && [ $$errors -eq 0 ]; then verdict=pass; \
+	elif [ $$status -ne 0 ] && [ $$errors -gt 0 ]; then verdict=FAIL; \
+	else verdict=unclear; fi; \
+	echo "ring copy $(2): $$verdict (exit $$status, $$results results, $$errors errors)"; \
+	test $$verdict = $(3)
+endef
+
+ring-copy:
+	$(call ring_copy_run,rtl/ring_station.v,rtl,pass)
+
+ring-copy-case:
+	$(call ring_copy_run,tests/cases/ring_copy/ring_station.v,case,FAIL)
+
 # Sign-off: every level from its GDS, the slice before the top, one whole run at a time, then
 # the project's own checks. Only SIGNOFF PASS at every level and passing checks sign it off.
 .PHONY: signoff own-checks
-own-checks: check-floorplan gate flat-timing clock-skew clock-edge check-views check-handoff-sdc scan-shift reset-x ir-sum ir-sum-spread
+own-checks: check-floorplan gate flat-timing clock-skew clock-edge ring-copy check-views check-handoff-sdc scan-shift reset-x ir-sum ir-sum-spread
 
 signoff: gds views
 	@status=0; for level in $(LEVELS); do \
