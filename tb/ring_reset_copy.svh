@@ -85,13 +85,16 @@ task automatic status_after_ring_reset(int slice, int reset_cycles, int read_del
   while (reads.size() < READS)
     reads.push_back(ring.start(0, hop, SLICE_RETURNS, 16'd0));
 
-  // reads, then the late one
+  // Reads, then the late one. The late read starts as an empty access,
+  // because the sign-off simulator folds a null test and a dereference of
+  // the same handle into one expression and dereferences it when null.
+  late = new;
   waiting = 1;
   for (int i = 0; i < 120 && waiting; i++) begin
     copy_sample(slice);
     if (ring_cycle == released + 22)
       late = ring.start(0, hop, SLICE_RETURNS, 16'd0);
-    waiting = late == null || !late.complete;
+    waiting = !late.complete;
     foreach (reads[r])
       waiting = waiting || !reads[r].complete;
   end
