@@ -185,6 +185,7 @@ task automatic ring_reset_copies();
   status_after_ring_reset(0, 30, 2);
   status_after_ring_reset(3, 18, 1);
   status_after_ring_reset(1, 24, 2);
+  status_after_ring_reset(2, 20, 3);
   trainer.install_percent = 0;
   agent.lookup_percent = 0;
   trainer.length_high = length_high;
