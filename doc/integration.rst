@@ -46,7 +46,7 @@ slices linked in, and the rebudget section of
 ``runs/2026-12-21-rebudget.rst`` gives each port's budget and flat slack
 before and after. ``make flat-timing`` times both levels flat again from
 the hand-off netlists and SPEF, and ``runs/2026-12-21-flat-timing.rst``
-and ``runs/2026-12-23-release-1.0.rst`` show its summary.
+and ``runs/2026-12-24-release-1.1.rst`` show its summary.
 
 The top's abstract gives the bounding box as its size and describes the
 notch by an ``OVERLAP`` obstruction, whose three rectangles cover the
@@ -167,19 +167,19 @@ flops before, between and after them. ASAP7's scan flop has only an
 inverted output, and the flow adds inverters when it repairs, so whether a
 chain inverts is a property of the layout. ``make scan-shift`` shifts a
 pattern through every chain of the routed netlists and prints each chain's
-length and parity. On the routed top of the whole runs in
-``runs/2026-12-22-whole-pair.rst`` it gives:
+length and parity. On the routed top of release 1.1
+(``runs/2026-12-24-release-1.1.rst``) it gives:
 
 =====  ===================================  ======  ===========  ========
 Chain  Ports                                Flops   In a slice   Inverts
 =====  ===================================  ======  ===========  ========
 0      ``scan_in[0]`` to ``scan_out[0]``    7,724   1,493        no
-1      ``scan_in[1]`` to ``scan_out[1]``    7,725   1,493        yes
-2      ``scan_in[2]`` to ``scan_out[2]``    7,728   1,494        no
-3      ``scan_in[3]`` to ``scan_out[3]``    7,725   1,493        yes
-4      ``scan_in[4]`` to ``scan_out[4]``    7,724   1,493        no
-5      ``scan_in[5]`` to ``scan_out[5]``    7,729   1,494        yes
-6      ``scan_in[6]`` to ``scan_out[6]``    7,724   1,493        no
+1      ``scan_in[1]`` to ``scan_out[1]``    7,729   1,494        yes
+2      ``scan_in[2]`` to ``scan_out[2]``    7,725   1,493        yes
+3      ``scan_in[3]`` to ``scan_out[3]``    7,729   1,494        yes
+4      ``scan_in[4]`` to ``scan_out[4]``    7,728   1,494        no
+5      ``scan_in[5]`` to ``scan_out[5]``    7,725   1,493        yes
+6      ``scan_in[6]`` to ``scan_out[6]``    7,729   1,494        yes
 7      ``scan_in[7]`` to ``scan_out[7]``    7,729   1,494        yes
 =====  ===================================  ======  ===========  ========
 
@@ -221,13 +221,6 @@ returns per cycle               3.967 against 4 in the sustained workload. Each 
 top's static drop in sign-off   3.47% on VDD and 4.16% on VSS against 2%, from each slice's
                                 current drawn at the middle of its supply pins; 1.31%
                                 and 1.44% with it spread along the pins.
-hold at the top                 +0.6 ps at FF in sign-off, inside the spine. The three
-                                worst hold paths (+0.6, +3.3 and +5.1 ps) are scan hops, a
-                                flop's QN wired straight to the next flop's SI. In the
-                                worst, the capturing flop hangs behind the return
-                                crossbar's clock gate for slice 3, and its clock arrives
-                                47 ps after the launching flop's, 21 ps of which the
-                                common path gives back (release 1.0's sign-off run).
 ==============================  ==========================================================
 
-The top is not signed off while the first two stand in ``signoff/pending``.
+The top is not signed off while both stand in ``signoff/pending``.

@@ -94,6 +94,12 @@ ci-disk                     03bc439    CI on a clean clone     none             
 handoff-sdc-corners         c0e33ed    hand-off SDC per        none              none            none             none            none            none
                                        corner: 24 of 24 items
                                        equal to the source
+release-1.1                 a1e3805,   two RTL mends and       slice +26.0,      0               slice +7.7,      none            0               slice 36,944.7 um2,
+                            0915f76    tests failing before    top +73.6,                        top +7.9,                                        top 212,874.6 um2
+                                       them; GDS, both         flat +19.2                        flat +7.5
+                                       levels, new layouts;
+                                       slice PASS, top run
+                                       stopped unfinished
 ==========================  =========  ======================  ================  ==============  ===============  ==============  ==============  ============================
 
 Records:
@@ -130,3 +136,5 @@ Records:
   top's ir row tried again)
 - ``2026-12-23-handoff-sdc-corners.rst`` (the hand-off constraints written and judged at each
   corner)
+- ``2026-12-24-release-1.1.rst`` (release 1.1: the two RTL mends and their tests, both levels
+  laid out again, both whole runs and the project's own checks)
