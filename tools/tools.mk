@@ -23,3 +23,8 @@ SIMULATE_NETLIST = $(SIMULATE) -nospecify
 
 # GDS of a routed level: KLayout, with scripts/merge_gds.py
 GDS_MERGE = klayout -zz -r
+
+# a mutant of one unit against the unit's RTL at its ports: gatesyn and eqcheck, by
+# tools/mutant_equivalence.sh
+MUTANT_EQUIVALENCE = tools/mutant_equivalence.sh
+MUTANT_EQUIVALENCE_SCRIPTS = tools/mutant_equivalence.sh tools/mutant_equivalence.tcl tools/mutant_equivalence.yaml
