@@ -276,7 +276,7 @@ FUNCTION_CHECKS_jujube_src := lock,design,bench,coverage,mutants
 MODES := func shift
 
 .PHONY: check flow-checks gate early signoff-function
-check: signoff-function flow-checks clock-edge ring-copy ring-copy-case
+check: signoff-function flow-checks clock-edge ring-copy ring-copy-case mutant-proof mutant-proof-case
 
 flow-checks: gate check-floorplan early equiv
 
@@ -463,10 +463,32 @@ ring-copy:
 ring-copy-case:
 	$(call ring_copy_run,tests/cases/ring_copy/ring_station.v,case,FAIL)
 
+# The top's surviving control mutant of release 1.1 (status_request_seen_low set without its
+# condition) against the station's RTL, alone at its ports and from a reset of both domains,
+# with later resets of either free: it must be equivalent. mutant-proof-case holds the flag
+# at 1 through the ring reset too, as the station of 017e15a did, and must show a difference.
+.PHONY: mutant-proof mutant-proof-case
+MUTANT_PROOF_FILES = rtl/ring_station.v rtl/cell_sync.v
+
+define mutant_proof_run
+	@mkdir -p $(CHECKS)/mutant
+	@python3 scripts/station_mutant.py $(1) rtl/ring_station.v $(CHECKS)/mutant/$(1).v
+	@$(MUTANT_EQUIVALENCE) $(CHECKS)/mutant/$(1) ring_station ring_station_mutant "clk ring_clk" "rst ring_rst" \
+		$(MUTANT_PROOF_FILES) -- $(CHECKS)/mutant/$(1).v rtl/cell_sync.v; status=$$?; \
+	case $$status in 0) verdict=equivalent;; 1) verdict=different;; 2) verdict="no answer";; *) verdict="did not run";; esac; \
+	echo "mutant proof $(1): $$verdict (exit $$status)"; test "$$verdict" = $(2)
+endef
+
+mutant-proof:
+	$(call mutant_proof_run,seen-low-set,equivalent)
+
+mutant-proof-case:
+	$(call mutant_proof_run,seen-low-held,different)
+
 # Sign-off: every level from its GDS, the slice before the top, one whole run at a time, then
 # the project's own checks. Only SIGNOFF PASS at every level and passing checks sign it off.
 .PHONY: signoff own-checks
-own-checks: check-floorplan gate flat-timing clock-skew clock-edge ring-copy check-views check-handoff-sdc scan-shift reset-x ir-sum ir-sum-spread
+own-checks: check-floorplan gate flat-timing clock-skew clock-edge ring-copy mutant-proof check-views check-handoff-sdc scan-shift reset-x ir-sum ir-sum-spread
 
 signoff: gds views
 	@status=0; for level in $(LEVELS); do \
