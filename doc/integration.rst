@@ -201,10 +201,10 @@ The static drop limit is 3% a rail at 0.7 V, shared as 1% inside the slice
 and 2% at the top. Each slice draws 89.4 mW, 128 mA a rail, so the top's
 grid carries 6.7 mA into each slice supply pin. The layout tool's solver,
 which spreads that current over the pin's 17 crossings (0.30 to 0.43 mA
-each), gives 1.31% on VDD and 1.44% on VSS at the top, 0.71% and 0.67% at
-the slices, and 1.37% and 1.29% summed with the slice's own 0.66% and 0.62%
-(``make ir-spread`` and ``make ir-sum-spread``,
-``runs/2026-12-22-whole-pair.rst``). The sign-off command's solver draws
+each), gives 1.37% on VDD and 1.50% on VSS at the top, 0.71% and 0.67% at
+the slices, and 1.27% and 1.20% summed with the slice's own 0.57% and 0.52%
+(``make ir-spread`` and ``make ir-sum-spread`` on release 1.1,
+``runs/2026-12-24-top-release-1.1.rst``). The sign-off command's solver draws
 each pin's 6.7 mA at the pin's middle, and its 3.47% and 4.16% stand as an
 open item below.
 
@@ -219,8 +219,8 @@ returns per cycle               3.967 against 4 in the sustained workload. Each 
                                 that it must take, so a lost request cycle is never made
                                 up (``runs/2026-12-21-request-rate.rst``).
 top's static drop in sign-off   3.47% on VDD and 4.16% on VSS against 2%, from each slice's
-                                current drawn at the middle of its supply pins; 1.31%
-                                and 1.44% with it spread along the pins.
+                                current drawn at the middle of its supply pins; 1.37%
+                                and 1.50% with it spread along the pins.
 ==============================  ==========================================================
 
 The top is not signed off while both stand in ``signoff/pending``.

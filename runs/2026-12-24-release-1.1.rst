@@ -203,6 +203,12 @@ Check                         Result
 Not run
 -------
 
+The top's whole run was made again to its verdict in the next session
+(``runs/2026-12-24-top-release-1.1.rst``: SIGNOFF OPEN, only ``ir`` and
+``goals`` open on their listed rows), where ``make mutant-proof`` also
+proves mutant 98 equivalent to its station, and the drop checks below were
+run.
+
 ``make ir-spread``, ``make ir-sum`` and ``make ir-sum-spread`` read the
 top's sign-off report, which the stopped run never wrote, so they were not
 run on release 1.1. No CI run on a clean clone was made this session; each

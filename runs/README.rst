@@ -100,6 +100,12 @@ release-1.1                 a1e3805,   two RTL mends and       slice +26.0,     
                                        levels, new layouts;
                                        slice PASS, top run
                                        stopped unfinished
+top-release-1.1             f044699,   whole sign-off run of   top +73.6         0               top +7.9         none            0               unchanged
+                            036141c    the top (OPEN: ir,
+                                       goals, both listed);
+                                       mutant 98 proved
+                                       equivalent; slice's
+                                       bench checks again
 ==========================  =========  ======================  ================  ==============  ===============  ==============  ==============  ============================
 
 Records:
@@ -138,3 +144,5 @@ Records:
   corner)
 - ``2026-12-24-release-1.1.rst`` (release 1.1: the two RTL mends and their tests, both levels
   laid out again, both whole runs and the project's own checks)
+- ``2026-12-24-top-release-1.1.rst`` (the top's whole run on release 1.1 to its verdict, the
+  proof that control mutant 98 is equivalent, and the slice's bench checks with the final bench)
