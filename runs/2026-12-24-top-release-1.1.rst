@@ -139,6 +139,24 @@ Check                      Result
                            4.155% = 4.672%
 =========================  ==========================================================
 
+CI on a clean clone
+-------------------
+
+``.ci/run`` on a clean clone of ``9081f03`` under ``/var/cache``, with
+``env -i`` and an empty ``HOME``, ran from 09:45 to 10:29 and exited 0
+after 2,602 s, the clone at 5.3 GB at its end. Among its lines::
+
+    mutant proof seen-low-set: equivalent (exit 0)
+    mutant proof seen-low-held: different (exit 1)
+    ring copy rtl: pass (exit 0, 9 results, 0 errors)
+    ring copy case: FAIL (exit 1, 9 results, 33 errors)
+    clock edge: pass (11 of 11 runs pass)
+    PASS  mutants      2 of 2 items passed, 2340 s
+    CI rc=0 after 2602 s
+
+The commits after it change only records, documents and the reason text of
+the ir row in ``signoff/pending``.
+
 Not run
 -------
 
