@@ -276,7 +276,7 @@ FUNCTION_CHECKS_jujube_src := lock,design,bench,coverage,mutants
 MODES := func shift
 
 .PHONY: check flow-checks gate early signoff-function
-check: signoff-function flow-checks clock-edge ring-copy ring-copy-case mutant-proof mutant-proof-case
+check: signoff-function flow-checks clock-edge ring-copy ring-copy-case mutant-proof mutant-proof-case workload-seeds-case
 
 flow-checks: gate check-floorplan early equiv
 
@@ -485,10 +485,27 @@ mutant-proof:
 mutant-proof-case:
 	$(call mutant_proof_run,seen-low-held,different)
 
+# The sustained workload's rates over seeds 1 to 16: the sign-off bench's workload test on the
+# RTL once a seed, with the mean and range of its returns and releases per cycle
+# (scripts/workload_seeds.py). workload-seeds-case judges a log whose returns figure is cut
+# short (tests/cases/workload_seeds) and must see the script fail.
+.PHONY: workload-seeds workload-seeds-case
+WORKLOAD_SEEDS := 16
+workload-seeds:
+	@SIMULATE="$(SIMULATE)" python3 scripts/workload_seeds.py --seeds $(WORKLOAD_SEEDS) --out $(CHECKS)/workload_seeds
+
+workload-seeds-case:
+	@python3 scripts/workload_seeds.py --seeds 1 --logs tests/cases/workload_seeds \
+		--out $(CHECKS)/workload_seeds_case > /dev/null; status=$$?; \
+	grep -E '^(FAIL|workload-seeds)' $(CHECKS)/workload_seeds_case/seeds.txt; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL seed 1: unparsed figure line' $(CHECKS)/workload_seeds_case/seeds.txt; \
+	then echo "workload-seeds-case: the script fails, as it must"; \
+	else echo "workload-seeds-case: FAIL, the script exited $$status on the cut-short log"; exit 1; fi
+
 # Sign-off: every level from its GDS, the slice before the top, one whole run at a time, then
 # the project's own checks. Only SIGNOFF PASS at every level and passing checks sign it off.
 .PHONY: signoff own-checks
-own-checks: check-floorplan gate flat-timing clock-skew clock-edge ring-copy mutant-proof check-views check-handoff-sdc scan-shift reset-x ir-sum ir-sum-spread
+own-checks: check-floorplan gate flat-timing clock-skew clock-edge ring-copy mutant-proof workload-seeds check-views check-handoff-sdc scan-shift reset-x ir-sum ir-sum-spread
 
 signoff: gds views
 	@status=0; for level in $(LEVELS); do \
