@@ -212,10 +212,11 @@ run of spine flops before, between and after them, so every slice scan pin
 and both top scan ports meet a spine flop. In shift mode ``scan_clk`` runs
 down both clock trees, and the ring_clk tree is about 280 ps shorter, so each
 chain takes its ring_clk flops together near its end and hops once from them
-into the clk flop that ends it. Scan flops are SDFHx1, whose chains invert.
-Clock gates are ICGx1 with the test enable on ``scan_en``. In test mode
-(``scan_mode`` high) every SRAM enable is held low, so shifting neither
-writes nor reads the SRAMs.
+into the clk flop that ends it. Scan flops are SDFHx1. Whether a chain
+inverts is given for each chain in the integration notes. Clock gates are
+ICGx1 with the test enable on ``scan_en``. In test mode (``scan_mode`` high)
+every SRAM enable is held low, so shifting neither writes nor reads the
+SRAMs.
 
 Clock arrival by clock
 ~~~~~~~~~~~~~~~~~~~~~~
