@@ -193,13 +193,15 @@ Found in the first runs
      - The first review's open risk came true. Each slot offers only its
        next line, so when one channel is busy the slots pile up on it, the
        other channels' queues run dry, and each slice issues about 0.99
-       requests a cycle. The workload shows 3.967 returns a cycle against 4.
+       requests a cycle. The workload gives 3.948 returns a cycle (3.916
+       to 3.971 over 16 seeds, :doc:`../runs/2026-12-24-workload-seeds`)
+       against 4.
      - high
      - Open after three attempts: more credits and longer queues (3.974), a
        smarter slot pick (3.994 to 3.997), and slots that request any of
        their next 4 lines out of order (3.991 to 3.999, at 14% more cells).
        None reached 4.000 (:doc:`../runs/2026-12-21-request-rate`).
-     - ``workload`` (``returns_per_cycle``)
+     - ``workload`` (``returns_per_cycle``), ``make workload-seeds``
    * - RUN-2
      - About 2,400 pins on 150 um of each of the spine's two edges leave the
        router 15,274 markers in the pin rows.
@@ -351,7 +353,7 @@ Found at closure
      - Bench ``credits`` (``request_turns`` on each channel), which now
        catches both mutants (:doc:`../runs/2026-12-23-request-turns`)
    * - CL-4
-     - The return-rate miss (3.967 against 4) was recorded by its attempts,
+     - The return-rate miss (3.948 against 4) was recorded by its attempts,
        not by its cause.
      - low
      - No RTL change. The record, the pending row and the README state the

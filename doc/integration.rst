@@ -214,10 +214,11 @@ Open items
 ==============================  ==========================================================
 Item                            Figure and cause
 ==============================  ==========================================================
-returns per cycle               3.967 against 4 in the sustained workload. Each slice
-                                makes at most one request a cycle, the one return a cycle
-                                that it must take, so a lost request cycle is never made
-                                up (``runs/2026-12-21-request-rate.rst``).
+returns per cycle               3.948 (3.916 to 3.971 over 16 seeds) against 4 in the
+                                sustained workload (``runs/2026-12-24-workload-seeds.rst``).
+                                Each slice makes at most one request a cycle, the one
+                                return a cycle that it must take, so a lost request cycle
+                                is never made up (``runs/2026-12-21-request-rate.rst``).
 top's static drop in sign-off   3.47% on VDD and 4.16% on VSS against 2%, from each slice's
                                 current drawn at the middle of its supply pins; 1.37%
                                 and 1.50% with it spread along the pins.

@@ -106,6 +106,10 @@ top-release-1.1             f044699,   whole sign-off run of   top +73.6        
                                        mutant 98 proved
                                        equivalent; slice's
                                        bench checks again
+workload-seeds              4714b4a    bench ``workload`` at   none              none            none             none            none            none
+                                       seeds 1 to 16: returns
+                                       3.948 (3.916 to
+                                       3.971), releases 3.948
 ==========================  =========  ======================  ================  ==============  ===============  ==============  ==============  ============================
 
 Records:
@@ -146,3 +150,4 @@ Records:
   laid out again, both whole runs and the project's own checks)
 - ``2026-12-24-top-release-1.1.rst`` (the top's whole run on release 1.1 to its verdict, the
   proof that control mutant 98 is equivalent, and the slice's bench checks with the final bench)
+- ``2026-12-24-workload-seeds.rst`` (the sustained workload's rates over seeds 1 to 16)
