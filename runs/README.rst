@@ -110,6 +110,12 @@ workload-seeds              4714b4a    bench ``workload`` at   none             
                                        seeds 1 to 16: returns
                                        3.948 (3.916 to
                                        3.971), releases 3.948
+slice-record                442b320    whole sign-off run of   slice +26.0       0               slice +7.7       none            slice 0         unchanged
+                                       the slice with
+                                       ``--record`` (PASS);
+                                       the top's ir again
+                                       (3.47% and 4.16%, tool
+                                       row)
 ==========================  =========  ======================  ================  ==============  ===============  ==============  ==============  ============================
 
 Records:
@@ -151,3 +157,5 @@ Records:
 - ``2026-12-24-top-release-1.1.rst`` (the top's whole run on release 1.1 to its verdict, the
   proof that control mutant 98 is equivalent, and the slice's bench checks with the final bench)
 - ``2026-12-24-workload-seeds.rst`` (the sustained workload's rates over seeds 1 to 16)
+- ``2026-12-24-slice-record.rst`` (the slice's whole run with the final bench and ``--record``,
+  and the top's ir check again)

@@ -26,16 +26,16 @@ src_slice,bench_releases_per_cycle,3.965
 src_slice,bench_returns_per_cycle,3.967
 src_slice,bench_window_end_ns,7159
 src_slice,bench_window_start_ns,1447
-src_slice,cell_area_um2,11404.1
+src_slice,cell_area_um2,11385.4
 src_slice,core_area_um2,36118.3
 src_slice,die_area_um2,36944.7
 src_slice,excepted_endpoints,226
 src_slice,exceptions,12
-src_slice,hold_slack_ns,0.008352
+src_slice,hold_slack_ns,0.007663
 src_slice,max_delays_ns,10.952
 src_slice,period_ns,0.952
-src_slice,power_mw,89.4112
-src_slice,setup_slack_ns,0.013702
-src_slice,synth_cells,68466
-src_slice,timed_endpoints,54705
-src_slice,wire_length_um,921519
+src_slice,power_mw,89.3618
+src_slice,setup_slack_ns,0.026019
+src_slice,synth_cells,68686
+src_slice,timed_endpoints,54713
+src_slice,wire_length_um,932594
