@@ -57,3 +57,12 @@ again and gave the figures of the top's whole run::
 
 The row stays open in ``signoff/pending`` with its reason, and
 ``make ir-spread`` stands in as before. No other check of the top was run.
+
+CI on a clean clone
+-------------------
+
+``.ci/run`` on a clean clone of ``ab7d80b``, with an empty environment and
+an empty ``HOME``, exited 0 after 2,303 s. Its ``workload-seeds-case`` saw
+the script fail on the cut-short log, as it must, and ``ring-copy-case`` and
+``mutant-proof-case`` failed as they must. Commits after ``ab7d80b`` change
+only this record.
